@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/figures.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/rfa.toml
 SIGNOFF_OUT    := build/signoff
@@ -28,7 +29,7 @@ bench:
 
 mutants:
 	rm -rf $(SIGNOFF_OUT)/mutants
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/mutants
 
 # ============================================================================
 # Continuous integration
@@ -63,3 +64,41 @@ ci-early:
 
 ci-floorplan:
 	CHECK_ODB=$(CI_PLACED) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# From a clean checkout to GDS, then the sign-off command and the project's
+# own scripts on the final database. Every step runs even when an earlier
+# one fails, and the target fails if any did. It takes hours and is not
+# part of CI.
+FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+.PHONY: signoff signoff-flow signoff-run signoff-scripts
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-flow    || status=1; \
+	$(MAKE) signoff-run     || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-flow: FLOW_THREADS := 8
+signoff-flow:
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
+
+signoff-run:
+	rm -rf $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full
+
+signoff-scripts:
+	status=0; \
+	for target in check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
+	              idle-power slvt-share utilization handoff; do \
+	  echo "==== $$target"; \
+	  $(MAKE) $$target CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_ODB) \
+	    SIM_NETLIST=$(FINAL_NETLIST) FIGURES_ODB=$(FINAL_ODB) || { echo "FAIL: $$target"; status=1; }; \
+	done; \
+	exit $$status

@@ -126,6 +126,10 @@ export POST_CTS_TCL                  = $(FLOW_DIR)/cts_finish.tcl
 export CTS_BUF_LIST                  = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER               = BUFx12f_ASAP7_75t_SL
 
-# The tree is measured as built. Timing repair after the tree moves to
-# the finishing hook once the port budgets follow the tree.
+# Timing repair after the tree runs in the finishing hook, after the SDC is
+# read again so that the port budgets follow the tree.
 export SKIP_CTS_REPAIR_TIMING        = 1
+export RFA_FLOW_SDC                  = $(RFA_ROOT)/constraints/rfa_flow.sdc
+
+# Hold is repaired at both corners with a margin for the routed parasitics.
+export HOLD_SLACK_MARGIN             = 10

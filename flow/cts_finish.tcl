@@ -303,3 +303,39 @@ foreach pass {1 2} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# ============================================================================
+# Port budgets and timing repair
+# ============================================================================
+
+# The port budgets count from the mean arrival of the built tree, which the
+# SDC gives only when it is read with the tree in place. The flow has unset
+# SDC_FILE by this step, so the path comes in RFA_FLOW_SDC.
+set ::clock_tree_built 1
+source $::env(RFA_FLOW_SDC)
+estimate_parasitics -placement
+
+proc worst_slack_at {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+foreach corner {slow fast} {
+  puts [format "Before repair, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack_at $corner max] [worst_slack_at $corner min]]
+}
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "After repair, %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack_at $corner max] [worst_slack_at $corner min]]
+}

@@ -20,7 +20,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan place cts
+.PHONY: synth floorplan place cts route finish
 
 synth:
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) synth
@@ -33,6 +33,13 @@ place:
 
 cts:
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) cts
+
+route:
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) route
+
+# Filler, extraction, final reports and the GDS
+finish:
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
 
 # ============================================================================
 # Sizing runs
@@ -60,24 +67,31 @@ $(addprefix sizing-,$(SIZING_WIDTHS)): sizing-%:
 
 .PHONY: check-floorplan clock-report layout-image
 
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads $(FLOW_THREADS) \
+	CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init -threads $(FLOW_THREADS) \
 	  $(CURDIR)/scripts/check_floorplan.tcl
+
+# The tree's database by default; CLOCK_ODB names another, such as 6_final.odb.
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 
 clock-report:
 	status=0; \
 	for corner in slow fast; do \
 	  $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
-	    RUN_LOG_NAME_STEM=clock_report_$$corner CLOCK_CORNER=$$corner || status=1; \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) || status=1; \
 	done; \
 	exit $$status
 
-# Picture of the placed design, drawn from a DEF of the placed database
+# Picture of a stage's database, drawn from a DEF of it
+IMAGE_STAGE ?= 3_place
+
 layout-image:
-	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/objects/asap7/rfa/$(FLOW_VARIANT)/3_place.def" | \
+	echo "read_db $(FLOW_RESULTS)/$(IMAGE_STAGE).odb; write_def $(FLOW_WORK)/objects/asap7/rfa/$(FLOW_VARIANT)/$(IMAGE_STAGE).def" | \
 	  openroad -exit -no_init
-	$(PYTHON_EXE) $(CURDIR)/scripts/layout_image.py $(FLOW_WORK)/objects/asap7/rfa/$(FLOW_VARIANT)/3_place.def \
-	  $(FLOW_REPORTS)/3_place.png 1200
+	$(PYTHON_EXE) $(CURDIR)/scripts/layout_image.py $(FLOW_WORK)/objects/asap7/rfa/$(FLOW_VARIANT)/$(IMAGE_STAGE).def \
+	  $(FLOW_REPORTS)/$(IMAGE_STAGE).png 1200
 
 # ============================================================================
 # Scan

@@ -23,14 +23,23 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $design
 read_sdc $constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
 
 # Functional mode: the controllers pass their PLL clocks.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is read with the SPEF that the flow extracted beside it.
+set parasitics [file rootname $design].spef
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+  set parasitics_note "extracted ([file tail $parasitics])"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics_note "estimated from placement, clock wires on M5"
+}
 
 # ============================================================================
 # Arrival at every register and SRAM clock pin
@@ -40,6 +49,7 @@ set sram_pins [get_pins {*/wclk */rclk}]
 set report [open $::env(REPORTS_DIR)/clock_report_${corner}.rpt w]
 puts $report "Clock insertion from the port and skew, corner $corner, functional mode (ps)"
 puts $report "Arrivals are late (setup) arrivals of the rising edge with the SDC's derates."
+puts $report "Design [file tail $design], parasitics $parasitics_note."
 set failed 0
 
 foreach clock {clk_line clk_core} {
