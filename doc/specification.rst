@@ -800,7 +800,8 @@ taken from registers with little logic after them.
 Scan flops (``SDFH``) have no reset pin, so every register outside the reset synchronizers uses a synchronous
 reset, and every register outside the exceptions below is a scan flop. Each chain stays within one domain and
 holds at most 450 flops, and no chain ends on the first stage of a synchronizer. The block has 32 scan ports.
-The flow stitches chains 0 to 30 by location. Chain 31 is the controller configuration chain, which the RTL
+The flow stitches chains 0 to 30 by location on the global placement, once the pins are placed, and puts a
+buffer at each end of every chain, as at every other port. Chain 31 is the controller configuration chain, which the RTL
 holds, in the order ``scan_in[31]``, bit A, bit B, ``scan_out[31]``. The RTL ties ``scan_out[30:0]`` low and
 the flow replaces the ties by the chain ends. ``scan_out[31]`` is held low outside test mode, because the
 at-speed bits have no reset.

@@ -98,9 +98,10 @@ export MAX_ROUTING_LAYER             = M7
 # Placement
 # ============================================================================
 
-# Scan chains are stitched on the rough placement without pins, so that the
-# pin placer and the full placement see them.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Scan chains are stitched on the full global placement. Stitched on the
+# rough placement without pins, they carried five times the wire, and the
+# routed design overflowed.
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = M4

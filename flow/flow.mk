@@ -97,7 +97,7 @@ layout-image:
 # Scan
 # ============================================================================
 
-# The chains are stitched in the first placement step. The shift simulation
+# The chains are stitched at the end of the global placement step. The shift simulation
 # reads a database or a netlist of the same variant, with its chain list.
 SCAN_NETLIST  ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 SCAN_CHAINS   ?= $(FLOW_RESULTS)/scan_chains.txt
@@ -106,8 +106,8 @@ SCAN_SIM_WORK ?= $(FLOW_WORK)/scan_sim/$(FLOW_VARIANT)
 .PHONY: scan-stitch scan-sim
 
 scan-stitch:
-	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
-	cat $(FLOW_REPORTS)/2_scan_chains.rpt
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_RESULTS)/3_3_place_gp.odb
+	cat $(FLOW_REPORTS)/3_scan_chains.rpt
 
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) tclsh $(CURDIR)/scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_WORK)

@@ -29,6 +29,18 @@ set first_stage_pattern *.stage1*
 # Scan flops by domain and clock branch
 # ============================================================================
 
+# Net of the driver behind any buffers that the timing-driven placement kept.
+# An unstitched scan flop reads its own output there.
+proc unbuffered_driver {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set mux_domain [dict create]
 foreach {domain mux chains} $domains {
   dict set mux_domain $mux $domain
@@ -40,7 +52,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+  if {[unbuffered_driver [[$inst findITerm SI] getNet]] ne [[$inst findITerm QN] getNet]} {
     utl::error FLW 831 "Scan flop [$inst getName] is stitched already"
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -252,61 +264,101 @@ dict for {chain segments} $chain_flops {
 # Stitching
 # ============================================================================
 
+# The global placement step has removed the synthesis buffers and buffered
+# the ports that carry logic, so the unread scan inputs are bare and each
+# scan output hangs on a tie cell of its own. Every chain gets a buffer at
+# each end, as the other ports have, placed beside its end flop for the
+# detailed placer to legalize.
+set ::port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+proc end_buffer {name input output near} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::port_buffer $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [$near getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A buffer that fed only the old scan input loop is left without loads.
+proc drop_unloaded_buffers {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 foreach {chain order} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     utl::error FLW 837 "Ports scan_in\[$chain\] and scan_out\[$chain\] are missing"
   }
-  set previous [$scan_in getNet]
-  if {[llength [$previous getITerms]] > 0} {
+
+  # input end
+  set port_net [$scan_in getNet]
+  if {[llength [$port_net getITerms]] > 0} {
     utl::error FLW 838 "scan_in\[$chain\] drives logic already"
   }
+  set previous [odb::dbNet_create $block scan_chain_${chain}_in]
+  end_buffer scan_in_buffer_$chain $port_net $previous [lindex $order 0 0]
 
   foreach flop $order {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
+    set old_net    [$scan_input getNet]
     $scan_input disconnect
     $scan_input connect $previous
+    drop_unloaded_buffers $old_net
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # Synthesis ties the unstitched outputs low through a buffer. The buffer
-  # stays as the port driver and its tie cell goes.
-  set buffer ""
-  foreach iterm [[$scan_out getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffer [$iterm getInst]
+  # output end
+  # The tie cell and any buffers between it and the port serve only the
+  # port, and go.
+  set port_net [$scan_out getNet]
+  set net      $port_net
+  while {1} {
+    if {[llength [$net getITerms]] != 1} {
+      utl::error FLW 840 "scan_out\[$chain\] is not driven by a tie cell alone"
     }
-  }
-  if {$buffer eq ""} {
-    utl::error FLW 839 "scan_out\[$chain\] is not driven by a buffer"
-  }
-  set buffer_input [$buffer findITerm A]
-  set tie_net      [$buffer_input getNet]
-  set ties [list]
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      break
     }
+    if {![string match BUF* $master]} {
+      utl::error FLW 840 "scan_out\[$chain\] is not driven by a tie cell alone"
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    if {$net ne $port_net} {
+      odb::dbNet_destroy $net
+    }
+    set net $input
   }
-  if {[llength $ties] != 1} {
-    utl::error FLW 840 "Buffer [$buffer getName] on scan_out\[$chain\] is not tied off"
+  if {$net ne $port_net} {
+    odb::dbNet_destroy $net
   }
-  $buffer_input disconnect
-  $buffer_input connect $previous
-  if {[llength [$tie_net getITerms]] == 1} {
-    odb::dbInst_destroy [lindex $ties 0]
-    odb::dbNet_destroy $tie_net
-  }
+  end_buffer scan_out_buffer_$chain $previous $port_net [lindex $order end 0]
 }
 
 # ============================================================================
 # Chain report and list
 # ============================================================================
 
-# Wire is the sum of Manhattan steps between flop centres at this placement.
-set report [open $::env(REPORTS_DIR)/2_scan_chains.rpt w]
+# Wire is the sum of Manhattan steps between flop centres at the global
+# placement.
+set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
 set list   [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 puts $list "# Scan chains stitched by flow/scan_stitch.tcl, in shift order from scan_in"
@@ -340,7 +392,7 @@ foreach {chain order} $chains {
 close $list
 
 puts $report "Scan chains: [expr {[llength $chains] / 2}] stitched, $flop_count flops, longest $longest,\
-[format %.0f $wire_total] um of chain wire between flops at the rough placement"
+[format %.0f $wire_total] um of chain wire between flops at the global placement"
 puts $report ""
 puts $report [format "%5s  %-6s %6s  %-8s %8s  %-8s  %-60s  %s" Chain Domain Length Output "Wire um" Branches "First flop" "Last flop"]
 foreach row $rows {
@@ -364,4 +416,4 @@ dict for {chain branch_list} $chain_branches {
 }
 close $report
 
-puts "Scan stitching: [expr {[llength $chains] / 2}] chains, $flop_count flops, longest $longest, see 2_scan_chains.rpt"
+puts "Scan stitching: [expr {[llength $chains] / 2}] chains, $flop_count flops, longest $longest, see 3_scan_chains.rpt"
