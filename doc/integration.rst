@@ -82,7 +82,8 @@ The block relies on the chip for the conditions in the following list.
 5 Hand-off views
 ================
 
-The Makefile of the repository builds the views in the following table from a clean checkout.
+The Makefile of the repository builds the views in the following table from a clean checkout. ``make
+handoff`` writes them from the final database into ``build/handoff``, after the flow has reached GDS.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +91,26 @@ The Makefile of the repository builds the views in the following table from a cl
 
    * - View
      - Content
-   * - GDS
+   * - GDS (``rfa.gds``)
      - layout of the routed block. The kit ships no layout for ``fakeregfile_128x64``, so the macros appear as
        references without layout and must be filled in with the SRAM view of the chip.
-   * - LEF
+   * - LEF (``rfa.lef``)
      - abstract with the outline, the signal pins on M4 and M5, the supply pins on M9 and obstructions on M1
        to M9
-   * - Liberty
-     - timing model of the block in functional mode at the slow and fast corners. Arcs through the SRAMs rest
-       on the typical-only model of the kit and are estimates.
-   * - Netlist
-     - Verilog netlist of the routed block with the scan chains stitched and ``ALIGN_OFFSETS`` as built
-   * - SPEF
+   * - Liberty (``rfa_slow.lib``, ``rfa_fast.lib``)
+     - timing model of the block in functional mode at the slow and fast corners, each written in a session
+       with only its own corner loaded. The ports are taken as ideal, without the SDC's driving cell, so that
+       the chip's own drivers are counted once. Arcs through the SRAMs rest on the typical-only model of the
+       kit and are estimates.
+   * - Netlist (``rfa.v``, ``rfa_pg.v``)
+     - Verilog netlist of the routed block with the scan chains stitched and ``ALIGN_OFFSETS`` as built,
+       without and with supply pins. The first leaves out tap and filler cells.
+   * - SPEF (``rfa.spef``)
      - parasitics of the routed block, from the one RC set of the kit
-   * - SDC
-     - one file for each mode (``func``, ``shift`` and ``capture``), with clocks, port budgets and crossing
-       exceptions with their reasons
+   * - SDC (``rfa_func.sdc``, ``rfa_shift.sdc``, ``rfa_capture.sdc``)
+     - one file for each mode, with clocks, port budgets and crossing exceptions with their reasons. Each
+       reads ``rfa_clocks.sdc`` and ``rfa_crossings.sdc`` from its own folder, and the port budgets read the
+       mean clock arrival through the helper ``/opt/signoff/sdc.tcl`` of the sign-off installation.
 
 6 Controller programming note
 =============================

@@ -64,3 +64,12 @@ are given once a run reaches the stage that measures them.
      - not run
      - not run
      - SLVT 17.7%
+   * - 006
+     - `006 Global route overflow from early chains <006_early_stitch_overflow.rst>`_
+     - global route, stopped with overflow
+     - +0.2 (after the tree, placement parasitics)
+     - 0
+     - +11.2 slow, +8.6 fast (after the tree)
+     - 2,245 (three extra iterations)
+     - not run
+     - 1.0 M um of global route wire

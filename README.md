@@ -47,9 +47,11 @@ Verilog and KLayout. `build/` holds every generated file and may be a link to a 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, the flow through global placement, the early sign-off check on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through detailed placement, the early sign-off check on the placed database, and the floorplan check |
 | `make bench` | lock, design and the testbench on the RTL |
-| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages (variant `base`, `FLOW_THREADS` 4) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages (variant `base`, `FLOW_THREADS` 4); `finish` writes the GDS |
+| `make signoff` | from a clean checkout to GDS at 8 threads, then the whole sign-off run and every script below on the final database (hours, not in CI) |
+| `make handoff` | GDS, LEF, netlists, SPEF, Liberty at the slow and fast corners and the mode SDCs in `build/handoff` |
 | `make sizing` | synthesis at ALIGN_OFFSETS 16, 32 and 64 |
 | `make check-floorplan`, `make clock-report` | the floorplan and scan check, and the insertion and skew report |
 | `make scan-sim`, `make controller-sim`, `make reset-sim` | scan shift through every chain, controller pulses, four-state resets |
