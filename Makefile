@@ -91,7 +91,7 @@ signoff-flow:
 
 signoff-run:
 	rm -rf $(SIGNOFF_OUT)/full
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT)/full
 
 signoff-scripts:
 	status=0; \

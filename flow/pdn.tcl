@@ -52,7 +52,10 @@ foreach strip_center [list [expr {$m9_pitch / 4}] [expr {$core_width - $m9_pitch
 # pdngen packs the cuts of a via array closer than the deck's V6 to V8
 # spacing allows, so every connection above M5 gets an explicit cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# The rail stacks are two cuts wide. A stack as wide as the strap leaves an
+# M3 pad of 0.7 um on every rail under it, which closes M3 there, and the
+# router left 68 M3 shorts to the supplies at those stacks.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================

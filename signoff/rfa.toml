@@ -6,10 +6,14 @@ include = "signoff/rfa.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow variant under judgement: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/rfa/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rfa/base/6_final.odb"
-gds   = "build/flow/results/asap7/rfa/base/6_final.gds"
+synth = "build/flow/results/asap7/rfa/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/rfa/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_128x64"
