@@ -18,6 +18,7 @@ module controller_tb;
   localparam real QUIET_NS    = 2.000;
   localparam real CAPTURE_NS  = 40.000;
   localparam real WATCHDOG_NS = 20000.0;
+  localparam int  CHAIN_LOAD  = 450;
 
   // capture phases, as fractions of the reference PLL period
   localparam int PHASES = 6;
@@ -379,6 +380,17 @@ module controller_tb;
     #(CFG_PERIOD / 4.0);
     test_mode = 1'b1;
     #(4.0 * CFG_PERIOD);
+
+    // chain load
+    // A tester loads every chain before the first capture. Without it, the
+    // stitched netlist shifts the unknown values of never-written datapath
+    // flops into the gate enable registers, and a four-state simulation
+    // then shows unknown gated clocks after test mode.
+    switch_scan_en(1'b1, SOURCE_LINE, 0.5);
+    repeat (CHAIN_LOAD) tck_pulse();
+    #(TCK_LOW);
+    switch_scan_en(1'b0, SOURCE_CORE, 0.5);
+    #(CAPTURE_NS);
 
     // at-speed bits 11, 10, 01, 00
     captures = 0;

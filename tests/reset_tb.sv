@@ -111,7 +111,7 @@ module reset_tb;
 
   // Checked on every change, so an unknown value that lasts no time at all
   // still fails.
-  always @(cfg_ack or cfg_rdata or egr_valid or egr_sof or egr_client or scan_out) begin
+  always @(cfg_ack or cfg_rdata or egr_valid or egr_sof or egr_client or scan_out[31]) begin
     if (watching) begin
       if ($isunknown(cfg_ack))
         fail($sformatf("cfg_ack is %b", cfg_ack));
@@ -123,8 +123,11 @@ module reset_tb;
         fail($sformatf("egr_sof is %b", egr_sof));
       if ($isunknown(egr_client))
         fail($sformatf("egr_client is %b", egr_client));
-      if (scan_out !== 32'd0)
-        fail($sformatf("scan_out is %b, expected all zeros outside test mode", scan_out));
+      // Once the flow has stitched chains 0 to 30, their outputs carry the
+      // last flop of each chain, which holds data and may be unknown until
+      // written. Only the controller chain is held low outside test mode.
+      if (scan_out[31] !== 1'b0)
+        fail($sformatf("scan_out[31] is %b, expected zero outside test mode", scan_out[31]));
     end
   end
 
