@@ -750,7 +750,10 @@ pitch, 3,750 tracks over 180 um) and the west pins on M4.
 ----------------------
 
 Signals route on M1 to M7. M8 and M9 carry the power grid, which joins the M1 and M2 rails and the M4 supply
-pins of each SRAM, and the supply pins of the block are its M9 stripes. For IR analysis each SRAM draws
+pins of each SRAM, and the supply pins of the block are its M9 stripes. The M9 stripes stand in pairs of
+0.8 um at a pitch of one sixteenth of the core width, one pair over each SRAM and one between SRAMs, and an
+M8 and M9 ring in the margin ties their ends. Each stripe meets every rail of its supply through a stacked
+via from M2 to M9 that is two cuts wide, which leaves M3 open beside it for the cells below. For IR analysis each SRAM draws
 2.5 mW, 20 mW in all, added to the cell power of the workload. The limit for static IR drop is 2.5% per rail,
 17.5 mV at the 0.70 V typical supply. The block is flat, so the whole limit belongs to this level. The
 SRAM has only a typical timing and power view in the kit, so the figures that rest on it are estimates.

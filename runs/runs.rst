@@ -73,3 +73,12 @@ are given once a run reaches the stage that measures them.
      - 2,245 (three extra iterations)
      - not run
      - 1.0 M um of global route wire
+   * - 007
+     - `007 Detailed route against the rail via stacks <007_rail_stack_shorts.rst>`_
+     - detailed route, stalled on supply shorts, killed at iteration 33
+     - +4.1 (global route)
+     - 0 (global route)
+     - repaired to +10 margin (global route)
+     - 0
+     - 7 left (M3 shorts to VDD and VSS)
+     - 593,505 um of global route wire
