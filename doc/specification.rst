@@ -921,11 +921,14 @@ Besides the testbench, the project runs the checks in the following table with s
    * - four-state reset simulation
      - a short Icarus run, on the RTL (``make reset-sim``) and on a netlist (``make reset-sim-netlist``), in
        which no control output (``cfg_ack``, ``cfg_rdata`` while ``cfg_ack`` is high, ``egr_valid``,
-       ``egr_sof``, ``egr_client``, ``scan_out``) is unknown after each reset alone, idle with the gates closed
-       and in traffic, with a register read in the first cycle after each reset
+       ``egr_sof``, ``egr_client``, and ``scan_out[31]``, which must be low) is unknown after each reset alone,
+       idle with the gates closed and in traffic, with a register read in the first cycle after each reset.
+       ``scan_out[30:0]`` carry the chain ends once stitched and are not held.
    * - controller simulation
      - a zero-delay netlist simulation in which each controller gives one launch and one capture pulse per
-       capture and no pulse or glitch when ``scan_en`` switches
+       capture and no pulse or glitch when ``scan_en`` switches. Every chain is loaded with zeros before the
+       first capture, as a tester does, because a four-state run of the stitched netlist otherwise shifts
+       unknown datapath values into the gate enable registers.
    * - measured figures
      - clock insertion and skew of ``clk_line`` and ``clk_core`` at the slow and fast corners, line-down power
        against full load, the SLVT share of cells, and the utilization

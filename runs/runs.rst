@@ -2,9 +2,11 @@
 RFA Run Table
 =============
 
-Every implementation run that decided something is listed below, with its record. Timing is the
-slow corner (SS, 0.63 V, 100 C) with the SDC's 5% derates and uncertainty. Hold, overflow and DRC
-are given once a run reaches the stage that measures them.
+Every implementation run that decided something is listed below, with its record. Timing is the slow corner
+(SS, 0.63 V, 100 C) with the SDC's 5% derates and uncertainty. Hold, overflow and DRC are given once a run
+reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
+``signoff.csv``, which ``signoff run --record`` writes, and the RTL freeze is recorded in
+`RTL freeze <rtl_freeze.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +84,12 @@ are given once a run reaches the stage that measures them.
      - 0
      - 7 left (M3 shorts to VDD and VSS)
      - 593,505 um of global route wire
+   * - 008
+     - `008 First routed block, sign-off <008_first_signoff.rst>`_
+     - GDS and the whole sign-off run (SIGNOFF FAIL, misses listed)
+     - +39.9 (sign-off, func and capture, SS)
+     - 0 (setup)
+     - -84.7 (output hold, shift, SS); -21.5 (hold, shift, FF); -3.3 (func, FF)
+     - 0
+     - 0 in routing; 71 (M7.W.2) in the GDS
+     - 8,567 um2 cells, 54.15% of the core
