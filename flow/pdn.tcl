@@ -68,4 +68,6 @@ define_pdn_grid -name buffers -macro -cells {fakeregfile_128x64} -voltage_domain
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
               $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 
-add_pdn_connect -grid buffers -layers {M4 M9} -cut_pitch {0.114 0.114}
+# Two cuts wide as in the core grid: a stack as wide as the strap gave M7
+# pads of 0.72 um, over the deck's 0.64 um limit (M7.W.2).
+add_pdn_connect -grid buffers -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
