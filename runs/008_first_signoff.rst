@@ -159,4 +159,7 @@ Project scripts on the final database
    * - ``make check-floorplan`` on ``6_final.odb``
      - PASS
 
+After the run, the macro grid's stacks were narrowed to two cuts in the flow (commit ``8e35ac9``). A pdngen
+run on the same floorplan gave 0.146 um M7 pads on all 704 macro stacks. That change has not been routed yet.
+
 Not run: an ECO round on this database. The misses above are its work list.
