@@ -158,6 +158,9 @@ Project scripts on the final database
      - 48.08% at the synthesized netlist, 54.15% final
    * - ``make check-floorplan`` on ``6_final.odb``
      - PASS
+   * - ``make handoff``
+     - GDS, LEF, DEF, both netlists, SPEF, Liberty at the slow and fast corners and the five SDC files written
+       to ``build/handoff`` (fails as it must when the database is missing)
 
 After the run, the macro grid's stacks were narrowed to two cuts in the flow (commit ``8e35ac9``). A pdngen
 run on the same floorplan gave 0.146 um M7 pads on all 704 macro stacks. That change has not been routed yet.
