@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/figures.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/rfa.toml
 SIGNOFF_OUT    := build/signoff
@@ -69,12 +70,14 @@ ci-floorplan:
 # Sign-off
 # ============================================================================
 
-# From a clean checkout to GDS, then the sign-off command and the project's
-# own scripts on the final database. Every step runs even when an earlier
-# one fails, and the target fails if any did. It takes hours and is not
-# part of CI.
-FINAL_ODB     := $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+# From a clean checkout to GDS through the ECO rounds, then the sign-off
+# command and the project's own scripts on the final database. Every step
+# runs even when an earlier one fails, and the target fails if any did. It
+# takes hours and is not part of CI.
+SIGNED_VARIANT := $(ECO_VARIANT)
+SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
+FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
+FINAL_NETLIST  := $(SIGNED_RESULTS)/6_final.v
 
 .PHONY: signoff signoff-flow signoff-run signoff-scripts
 
@@ -88,17 +91,19 @@ signoff:
 signoff-flow: FLOW_THREADS := 8
 signoff-flow:
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
+	$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS)
 
 signoff-run:
 	rm -rf $(SIGNOFF_OUT)/full
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j 8 --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNED_VARIANT) -j 8 --out $(SIGNOFF_OUT)/full
 
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
 	              idle-power slvt-share utilization handoff; do \
 	  echo "==== $$target"; \
-	  $(MAKE) $$target CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_ODB) \
-	    SIM_NETLIST=$(FINAL_NETLIST) FIGURES_ODB=$(FINAL_ODB) || { echo "FAIL: $$target"; status=1; }; \
+	  $(MAKE) $$target FLOW_VARIANT=$(SIGNED_VARIANT) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
+	    SCAN_NETLIST=$(FINAL_ODB) SIM_NETLIST=$(FINAL_NETLIST) FIGURES_ODB=$(FINAL_ODB) \
+	    || { echo "FAIL: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -29,10 +29,12 @@ set_case_analysis 0 [get_ports test_mode]
 source /opt/signoff/sdc.tcl
 
 # ingress on clk_line
+# The minimum is shift mode's 0 ps, tighter than the functional 40 ps, so
+# that the lane capture registers get the hold repair of both modes.
 set line_arrival [at_mean_arrival clk_line]
 set ingress      [get_ports {ing_data[*] ing_valid[*] ing_sof}]
 set_input_delay {*}$line_arrival -max 480.0 $ingress
-set_input_delay {*}$line_arrival -min 40.0  $ingress
+set_input_delay {*}$line_arrival -min 0.0   $ingress
 
 # egress on clk_core
 set core_arrival [at_mean_arrival clk_core]
@@ -59,21 +61,33 @@ set_output_delay {*}$scan_arrival -max 4000.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$scan_arrival -min 0.0    [get_ports {scan_out[31]}]
 
 # chains 0 to 30
-# The chains are timed flop to flop on the functional clocks. Their ports are
-# clocked by tck_scan at 0 ps, so that the timer counts their endpoints as
-# constrained, and bounded by one core period with no hold check.
+# The chains are timed flop to flop on the functional clocks. Their ports
+# are clocked by tck_scan at 0 ps for the maximum, so that the timer counts
+# their endpoints as constrained, and bounded by one core period. Their hold
+# is checked as in shift mode, at 0 ps from the mean arrival, here of the
+# chain's own domain, once the chain list exists.
 set chain_inputs  {}
 set chain_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
   lappend chain_inputs  [get_ports "scan_in\[$chain\]"]
   lappend chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$scan_arrival 0.0 $chain_inputs
-set_output_delay {*}$scan_arrival 0.0 $chain_outputs
+set_input_delay  {*}$scan_arrival -max 0.0 $chain_inputs
+set_output_delay {*}$scan_arrival -max 0.0 $chain_outputs
 set_max_delay 1000.0 -ignore_clock_latency -from $chain_inputs
-set_false_path -hold                       -from $chain_inputs
 set_max_delay 1000.0 -ignore_clock_latency -to   $chain_outputs
-set_false_path -hold                       -to   $chain_outputs
+
+set domain_arrival [dict create line $line_arrival core $core_arrival cfg $cfg_arrival]
+if {[info exists ::env(RESULTS_DIR)] && [file exists $::env(RESULTS_DIR)/scan_chains.txt]} {
+  set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt]
+  foreach line [split [read $chain_list] "\n"] {
+    if {[regexp {^chain (\d+) domain (\w+)} $line -> chain domain] && $chain < 31} {
+      set_input_delay  {*}[dict get $domain_arrival $domain] -min 0.0 -add_delay [get_ports "scan_in\[$chain\]"]
+      set_output_delay {*}[dict get $domain_arrival $domain] -min 0.0 -add_delay [get_ports "scan_out\[$chain\]"]
+    }
+  }
+  close $chain_list
+}
 
 # scan enable
 # scan_en must settle at every scan flop and gate before the launch pulse,

@@ -12,7 +12,20 @@ source $constraints/rfa_clocks.sdc
 
 # Shift mode: every domain runs on tck_scan through its mux.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+if {[info exists ::scan_en_at_scan_pins] && $::scan_en_at_scan_pins} {
+  # Repair sessions hold scan_en at the scan flops and the controller muxes
+  # instead of the port, because OpenSTA passes no edge through a clock gate
+  # whose SE is held at 1 and would leave the gated registers untimed.
+  set scan_enables {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_pins "[get_full_name $cell]/SE"]
+  }
+  set_case_analysis 1 $scan_enables
+  set_case_analysis 1 [get_pins {u_clocking.u_controller_line.u_scan_mux.u_mux/B2 u_clocking.u_controller_core.u_scan_mux.u_mux/B2}]
+  set_case_analysis 0 [get_pins {u_clocking.u_controller_line.u_scan_mux.u_mux/A2 u_clocking.u_controller_core.u_scan_mux.u_mux/A2}]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # With SE held at 1, the kit's Liberty lets OpenSTA pass no rising edge
 # through the root and lane capture gates, so a plain session shows the

@@ -65,7 +65,11 @@ export ABC_CLOCK_PERIOD_IN_PS        = 1000
 # Floorplan
 # ============================================================================
 
-# Core size, aspect and margin are set by the floorplan hook.
+# Outline held since RTL freeze: 416 rows and 3,328 sites, a 179.712 x
+# 112.320 um core in a 186.192 x 118.800 um die. The floorplan check still
+# holds the synthesized area to the 48% and 1.6:1 that set it.
+export RFA_CORE_ROWS                 = 416
+export RFA_CORE_SITES                = 3328
 export FLOORPLAN_UTILIZATION         = 48
 export FLOORPLAN_ASPECT              = 1.6
 export FLOORPLAN_MARGIN              = 3.24
@@ -111,6 +115,12 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY_LB_ADDON        = 0.20
 
+# Slew and capacitance are repaired to 80% of their limits. Repaired to the
+# limits on estimated wires, 99 pins of long nets broke the slew limit once
+# extracted.
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
+
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_timing.tcl
 
@@ -133,4 +143,5 @@ export SKIP_CTS_REPAIR_TIMING        = 1
 export RFA_FLOW_SDC                  = $(RFA_ROOT)/constraints/rfa_flow.sdc
 
 # Hold is repaired at both corners with a margin for the routed parasitics.
-export HOLD_SLACK_MARGIN             = 10
+# At 10 ps, three endpoints lost it in detailed routing.
+export HOLD_SLACK_MARGIN             = 15

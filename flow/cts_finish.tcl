@@ -305,6 +305,66 @@ foreach pass {1 2} {
 }
 
 # ============================================================================
+# Controller chain clock
+# ============================================================================
+
+# In shift mode every register takes tck_scan through its domain's mux, so
+# its arrival there is its functional arrival, less the arrival at the mux's
+# PLL input, plus the arrival of tck_scan at the mux's scan input. The
+# at-speed branch is delayed to 20 ps below the mean of those arrivals, inside
+# the window that the hold checks of scan_in[31] and scan_out[31] leave.
+set mux_pins [dict create \
+  clk_line u_clocking.u_controller_line.u_scan_mux.u_mux \
+  clk_core u_clocking.u_controller_core.u_scan_mux.u_mux \
+  clk_cfg  u_clocking.u_cfg_mux.u_mux]
+set shift_sum   0.0
+set shift_count 0
+dict for {clock mux} $mux_pins {
+  set offset [expr {[get_property [get_pins $mux/B1] arrival_max_rise] - [get_property [get_pins $mux/A1] arrival_max_rise]}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {[[$inst getMaster] isBlock] || [string match u_clocking.u_controller_* [$inst getName]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match *INF* $arrival]} {
+      continue
+    }
+    set shift_sum [expr {$shift_sum + $arrival + $offset}]
+    incr shift_count
+  }
+}
+if {$shift_count == 0} {
+  utl::error FLW 855 "No register arrival found for the shift-mode mean"
+}
+set shift_mean [expr {$shift_sum / $shift_count}]
+set at_speed_target [expr {$shift_mean - 20.0}]
+
+set at_speed_entry [[$block findInst clkbuf_tck_scan_at_speed] findITerm A]
+set at_speed_sinks [lindex [tree_walk [$block findNet tck_scan_at_speed]] 0]
+lassign [arrival_range $at_speed_sinks] earliest latest
+for {set count [expr {round(($at_speed_target - $latest) / $::delay_estimate)}]} {$count > 0} {incr count -1} {
+  add_delay $at_speed_entry
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [arrival_range $at_speed_sinks] earliest latest
+while {$latest < $at_speed_target - $::delay_estimate / 2} {
+  add_delay $at_speed_entry
+  estimate_parasitics -placement
+  lassign [arrival_range $at_speed_sinks] earliest latest
+}
+while {$latest > $at_speed_target + $::delay_estimate / 2 && [remove_delay $at_speed_entry]} {
+  estimate_parasitics -placement
+  lassign [arrival_range $at_speed_sinks] earliest latest
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [arrival_range $at_speed_sinks] earliest latest
+puts [format "tck_scan at-speed branch: shift-mode mean %.1f ps over %d registers, branch %.1f to %.1f ps, delay cells %d" \
+  $shift_mean $shift_count $earliest $latest [delay_cells $at_speed_entry]]
+
+# ============================================================================
 # Port budgets and timing repair
 # ============================================================================
 
@@ -329,6 +389,7 @@ foreach corner {slow fast} {
     [worst_slack_at $corner max] [worst_slack_at $corner min]]
 }
 
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

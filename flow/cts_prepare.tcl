@@ -215,6 +215,37 @@ foreach domain {line core} {
 set cfg_gate [lindex [instances_under u_clocking.u_gate_cfg] 0]
 lappend tree_nets [[[$cfg_gate findITerm CLK] getNet] getName] [[[$cfg_gate findITerm GCLK] getNet] getName]
 
+# tck_scan
+# The port gets a buffer of its own, like every other port, and the two
+# at-speed flops of chain 31 a branch of their own behind it. The finishing
+# hook delays that branch to the mean shift-mode arrival of the registers,
+# against which the tester drives scan_in[31] and strobes scan_out[31].
+set scan_net     [[$block findBTerm tck_scan] getNet]
+set scan_loads   [list]
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads $iterm
+  }
+}
+set scan_port_buffer [split_branch $scan_net $scan_loads $branch_master tck_scan_port]
+
+set at_speed_loads [list]
+foreach iterm [[$block findNet tck_scan_port] getITerms] {
+  if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+    lappend at_speed_loads $iterm
+  }
+}
+if {[llength $at_speed_loads] != 2} {
+  utl::error FLW 854 "tck_scan drives [llength $at_speed_loads] registers directly, expected the two at-speed flops"
+}
+set at_speed_buffer [split_branch [$block findNet tck_scan_port] $at_speed_loads $branch_master tck_scan_at_speed]
+
+set port_box [[lindex [[$block findBTerm tck_scan] getBPins] 0] getBBox]
+foreach buffer [list $scan_port_buffer $at_speed_buffer] {
+  $buffer setLocation [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0]}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # ============================================================================
 # Clock fronts
 # ============================================================================

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # floorplan_size.tcl
-# Core and die outline from the synthesized area
+# Fixed core and die outline of the block
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -35,19 +35,17 @@ foreach inst [$block getInsts] {
 # Outline
 # ============================================================================
 
+# The outline was set at RTL freeze from the synthesized area at 48% and an
+# aspect of 1.6, and is now held in whole rows and sites. A later netlist
+# raises the utilization instead of moving the outline.
+set rows        $::env(RFA_CORE_ROWS)
+set sites       $::env(RFA_CORE_SITES)
+set margin      $::env(FLOORPLAN_MARGIN)
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect      $::env(FLOORPLAN_ASPECT)
-set margin      $::env(FLOORPLAN_MARGIN)
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-
-# Whole rows and whole sites, so the rows fill the core exactly
-set rows        [expr {round($core_height / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {round($core_height * $aspect / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
-
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

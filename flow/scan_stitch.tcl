@@ -352,6 +352,24 @@ foreach {chain order} $chains {
   end_buffer scan_out_buffer_$chain $previous $port_net [lindex $order end 0]
 }
 
+# controller chain output
+# The output gate of chain 31 also feeds logic inside the block, so the
+# placement step left its port unbuffered. It gets an end buffer as well.
+set port_net [[$block findBTerm "scan_out\[31\]"] getNet]
+set inner    [odb::dbNet_create $block scan_chain_31_out]
+set driver   "NULL"
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver [$iterm getInst]
+  }
+  $iterm disconnect
+  $iterm connect $inner
+}
+if {$driver eq "NULL"} {
+  utl::error FLW 841 "scan_out\[31\] has no driver"
+}
+end_buffer scan_out_buffer_31 $inner $port_net $driver
+
 # ============================================================================
 # Chain report and list
 # ============================================================================

@@ -76,3 +76,10 @@ min    = 425.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 24
+
+# Outline at RTL freeze: 1.6:1 core at 48% starting utilization with the
+# 3.24 um margin, 186.192 x 118.800 um
+[[goal]]
+figure = "die_area_um2"
+min    = 22000.0
+max    = 22120.0

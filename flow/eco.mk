@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# eco.mk
+# Timing repair rounds on the routed database
+# ----------------------------------------------------------------------------
+
+# Included after flow/flow.mk. The rounds read the routed database of
+# FLOW_VARIANT and write their own variant, which the finishing steps and
+# sign-off then take as the block.
+ECO_VARIANT     := $(FLOW_VARIANT)_eco
+ECO_RESULTS     := $(FLOW_WORK)/results/asap7/rfa/$(ECO_VARIANT)
+ECO_LOGS        := $(FLOW_WORK)/logs/asap7/rfa/$(ECO_VARIANT)
+ECO_MODES       := func shift capture
+ECO_HOLD_MARGIN ?= 5
+
+# Files that later steps and sign-off read from a variant's results
+ECO_CARRIED     := 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc scan_chains.txt
+
+ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+          RFA_ROOT=$(CURDIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+# One round a mode, each on the database of the round before. The last
+# round's database becomes the variant's routed database, and the flow's own
+# finishing steps write the final database, netlist, SPEF and GDS from it.
+# The report rounds then time every mode on the final database.
+.PHONY: eco eco-rounds eco-finish eco-report
+
+eco: eco-rounds eco-finish eco-report
+
+eco-rounds:
+	test -s $(FLOW_RESULTS)/5_route.odb
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(addprefix $(FLOW_RESULTS)/,$(ECO_CARRIED)) $(ECO_RESULTS)
+	input=$(FLOW_RESULTS)/5_route.odb; \
+	for mode in $(ECO_MODES); do \
+	  $(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULTS)/eco_$$mode.odb \
+	    RUN_LOG_NAME_STEM=eco_$$mode || exit 1; \
+	  input=$(ECO_RESULTS)/eco_$$mode.odb; \
+	done; \
+	cp $$input $(ECO_RESULTS)/5_route.odb
+
+eco-finish:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+eco-report:
+	for mode in $(ECO_MODES); do \
+	  $(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/eco_report_$$mode.odb \
+	    ECO_REPORT_ONLY=1 RUN_LOG_NAME_STEM=eco_report_$$mode || exit 1; \
+	done
+	grep -h "^ECO " $(addprefix $(ECO_LOGS)/,$(addsuffix .log,$(addprefix eco_,$(ECO_MODES)) $(addprefix eco_report_,$(ECO_MODES))))
