@@ -322,8 +322,8 @@ set shift_count 0
 dict for {clock mux} $mux_pins {
   set offset [expr {[get_property [get_pins $mux/B1] arrival_max_rise] - [get_property [get_pins $mux/A1] arrival_max_rise]}]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[[$inst getMaster] isBlock] || [string match u_clocking.u_controller_* [$inst getName]]} {
+    set master [[ord::get_db] findMaster [[[$pin instance] cell] name]]
+    if {[$master isBlock] || [string match u_clocking.u_controller_* [get_full_name [$pin instance]]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

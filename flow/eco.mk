@@ -22,13 +22,13 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
 # Rounds
 # ============================================================================
 
-# One round a mode, each on the database of the round before. The last
-# round's database becomes the variant's routed database, and the flow's own
-# finishing steps write the final database, netlist, SPEF and GDS from it.
-# The report rounds then time every mode on the final database.
-.PHONY: eco eco-rounds eco-finish eco-report
+# One round a mode, each on the database of the round before. Any change
+# sends the block through global and detailed routing again in the flow's
+# own steps, which then write the final database, netlist, SPEF and GDS. The
+# report rounds time every mode on the final database.
+.PHONY: eco eco-rounds eco-route eco-finish eco-report
 
-eco: eco-rounds eco-finish eco-report
+eco: eco-rounds eco-route eco-finish eco-report
 
 eco-rounds:
 	test -s $(FLOW_RESULTS)/5_route.odb
@@ -40,8 +40,20 @@ eco-rounds:
 	  $(ECO_RUN) ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(ECO_RESULTS)/eco_$$mode.odb \
 	    RUN_LOG_NAME_STEM=eco_$$mode || exit 1; \
 	  input=$(ECO_RESULTS)/eco_$$mode.odb; \
+	done
+
+eco-route:
+	changed=0; \
+	for mode in $(ECO_MODES); do \
+	  changed=$$((changed + $$(cat $(ECO_RESULTS)/eco_$$mode.changed))); \
 	done; \
-	cp $$input $(ECO_RESULTS)/5_route.odb
+	echo "ECO rounds changed $$changed cells"; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_INPUT=$(ECO_RESULTS)/eco_$(lastword $(ECO_MODES)).odb ECO_CHANGED=$$changed || exit 1; \
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
+	if [ $$changed -gt 0 ]; then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route || exit 1; \
+	fi
 
 eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish

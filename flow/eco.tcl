@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Run through the flow's `make run`. ECO_INPUT and ECO_OUTPUT name the
-# routed databases, ECO_MODE the mode (func, shift or capture), and
+# databases, ECO_MODE the mode (func, shift or capture), and
 # ECO_REPORT_ONLY = 1 reports without repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -29,16 +29,12 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
-proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stem.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
 }
-
-extract $stem.before.spef
 
 # ============================================================================
 # Mode constraints
@@ -73,7 +69,7 @@ proc report_mode {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-report_mode before
+report_mode [expr {$report_only ? "final" : "before"}]
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay min -corner slow -group_path_count 5 -format end
 
@@ -93,12 +89,10 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 remove_fillers
-global_route -start_incremental
 
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -127,11 +121,12 @@ check_placement -verbose
 puts "ECO $mode: [llength $touched] cells added or resized"
 
 # ============================================================================
-# Incremental routing
+# Wires of the changed nets
 # ============================================================================
 
-# The wires of every net on a new or resized cell are removed, so the router
-# connects them again from the updated guides.
+# The wires of every net on a new or resized cell are removed. Their nets
+# carry no parasitics in the next round, which leaves them faster there, so
+# its hold repair errs on the safe side. The routing step connects them.
 set nets [dict create]
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
@@ -148,20 +143,8 @@ dict for {name net} $nets {
   }
 }
 puts "ECO $mode: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $stem.congestion.rpt
 
-if {[llength $touched] > 0} {
-  detailed_route -output_drc $stem.drc.rpt -verbose 1
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# ============================================================================
-# Result
-# ============================================================================
-
-extract $stem.after.spef
-report_mode after
+set count [open $stem.changed w]
+puts $count [llength $touched]
+close $count
 write_db $::env(ECO_OUTPUT)
