@@ -634,65 +634,179 @@ by the workload run as client bits transferred over time in the steady part of t
 ------------
 
 The latency of a payload line word is the time of the ``clk_core`` edge at which the client word holding its
-last bit transfers, less the time of the ``clk_line`` edge that captured it, in core cycles, with ``egr_ready``
-high. The limit is 24 core cycles. The budget in the following table is a plan figure. It is
-replaced by the worst latency that the testbench measures for each client in each client mode.
+last bit transfers, less the time of the ``clk_line`` edge that captured its first bit, in core cycles, with
+``egr_ready`` high and the line delivering without a pause. The limit is 24 core cycles. A word that waits in
+the gearbox or in client staging while the line is down leaves when the line returns and is not counted.
+
+The latency of a word is a fixed time through the registers of the pipeline plus a wait for the later line
+words that its client word needs. The fixed time is given in the following table, counted from the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 70 30
 
    * - Step
      - Core cycles
-   * - Input, count and compaction registers and SRAM write (3 line cycles)
-     - 3.2
-   * - Wait for the row of the word and the next row to complete (15 more words at 7 per cycle, 2.1 line
-       cycles)
-     - 2.3
-   * - Gray pointer synchronization, with phase
-     - 3.0
-   * - Read address register, SRAM read
-     - 2.0
-   * - Two rotate stages
-     - 2.0
-   * - Gearbox, two stages, and its fill at the payload rate (1.2)
-     - 3.2
-   * - Demapper and egress register
-     - 1.0
-   * - **Total, 400GbE**
-     - **16.7**
-   * - Client staging in 4 x 100GbE mode (three more gearbox words at 425 Gb/s, 3 x 512 / 425)
-     - 3.6
-   * - **Total, 4 x 100GbE**
-     - **20.3**
+   * - Capture, count, crossbar select and write registers, and the SRAM write edge (4 line cycles)
+     - 4.26
+   * - Gray copy of the write pointer (1 line cycle)
+     - 1.06
+   * - First synchronizer stage, at its worst phase just after the Gray copy changes
+     - 1.00
+   * - Second synchronizer stage
+     - 1
+   * - Read issue and SRAM read
+     - 2
+   * - Aligner word select and bit shift
+     - 2
+   * - Gearbox keep mask and pack
+     - 2
+   * - Egress register
+     - 1
+   * - Transfer on the next ``clk_core`` edge
+     - 1
+   * - **Fixed time**
+     - **15.32**
 
-The ingress of section 3 takes four line cycles from capture to the SRAM write, and the Gray copy of the write
-pointer is registered one line cycle after the write, so the line side takes about two line cycles more than
-the table counts. The worst latencies measured by the testbench are given in the following table. They are
-taken over every payload word of the run, from the ``clk_line`` edge that captured its first bit.
+The aligner forms aligned row r only when line row r+1 arrives, so a client word is released by the line row
+after the aligned row that holds its last payload word. The wait runs from the capture of the word to the
+capture of the last word of that line row. It is made of three parts:
+
+* The gearbox fill is the rest of the gearbox word that holds the word.
+* The calendar wait, in 4 x 100GbE mode only, is the three later gearbox words of the client word.
+* The aligner wait is the rest of the last aligned row and the line row after it.
+
+The parts are counted in line words, removed words included, and converted into line cycles at the nominal
+ratio, at which the decoder delivers 8 and 7 words in alternate cycles. Each frame starts in a new cycle, so
+the last cycle of a frame is short. A FAW offset X places the first bit of a word X / 64 line words later
+(rounded down), which shortens the wait, so the worst case has X below 64.
+
+The worst word of each client mode at the defaults (FRAME_ROWS 128, PAD_WORDS 7, OTUC_COLUMNS 6) is given in
+the following table. Positions are (row, column) of the aligned frame.
 
 .. list-table::
    :header-rows: 1
 
    * - Client mode
-     - Testbench run
-     - Worst latency (core cycles)
-     - Margin
+     - Worst word
+     - Gearbox fill
+     - Calendar wait
+     - Aligner wait
+     - Wait
+     - Worst latency
    * - 400GbE
-     - workload
-     - 19.38
-     - 4.62
-   * - 4 x 100GbE (client 0, 1, 2, 3)
-     - quad100
-     - 23.80, 23.64, 22.74, 22.77
-     - 0.20
+     - (126, 1), first word of the last gearbox word of the frame, which ends at (127, 0)
+     - 7 words
+     - none
+     - 15 words
+     - 22 words, 4 line cycles
+     - 19.58
+   * - 4 x 100GbE
+     - (125, 1), first word of a client 0 word, which ends at (2, 1) of the next frame
+     - 7 words
+     - 33 words
+     - 14 words
+     - 54 words, 8 line cycles
+     - 23.83
    * - OTUC, 6 columns
-     - otuc
-     - 21.68
-     - 2.32
+     - (126, 4), first word of a gearbox word that ends at (1, 0) of the next frame
+     - 20 words
+     - none
+     - 15 words
+     - 35 words, 6 line cycles
+     - 21.70
 
-The 4 x 100GbE margin of 0.2 cycles is small. A change that adds a register anywhere on the path from the
-ingress to the egress breaks the limit in that mode.
+The 4 x 100GbE mode has 0.17 cycles of margin. A register added anywhere between the ingress and the egress
+breaks the limit in that mode.
+
+The testbench measures the worst latency over every payload word in a window of each run. The quad100 run
+also stops the line and restarts it at eight phases of the first capture edge against ``clk_core``, one eighth
+of a core cycle apart, and measures nine 64-row frames after each start. The first of them finds the core
+pipe gate closed, and the eight after it bring every client word back to the same frame position and lane
+pattern. The derived and measured worst latencies are compared in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Client mode and frame
+     - FAW offset
+     - Derived worst
+     - Measured worst
+   * - workload
+     - 400GbE, 128 rows, PAD_WORDS 7
+     - 37
+     - 19.58
+     - 19.38
+   * - quad100
+     - 4 x 100GbE, 64 rows, PAD_WORDS 7
+     - 250
+     - 23.83
+     - 23.80 in the steady window, 23.83 over the eight start phases
+   * - otuc
+     - OTUC, 64 rows, PAD_WORDS 3, 6 columns
+     - 300
+     - 19.58
+     - 19.58
+   * - otuc
+     - OTUC, 64 rows, PAD_WORDS 3, 3 columns, random valid lanes at 80%
+     - 300
+     - 21.70 at the nominal ratio
+     - 21.68
+
+The worst latency at each start phase of the quad100 run is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start phase (core cycles)
+     - 0.000
+     - 0.125
+     - 0.250
+     - 0.375
+     - 0.500
+     - 0.625
+     - 0.750
+     - 0.875
+   * - Worst latency
+     - 23.78
+     - 23.70
+     - 23.80
+     - 23.83
+     - 23.76
+     - 23.66
+     - 23.82
+     - 23.69
+
+12.3 Frame maps outside the latency limit
+-----------------------------------------
+
+The wait grows with PAD_WORDS, because a gearbox or client word that spans a frame end waits through the pad
+words, with fewer OTUC columns, because a gearbox word then spans more rows, and with fewer valid words per
+line cycle. The limit of 24 cycles therefore holds at the defaults and in every testbench run, but not at
+every frame map that the registers accept. Two runs of the testbench in 4 x 100GbE mode at the default
+PAD_WORDS of 7 exceeded it, as the following table shows. Neither run is part of the testbench, and the
+first is kept as the test case ``bench_latency_77_rows.patch``, under which the latency goal fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FRAME_ROWS
+     - FAW offset
+     - Valid words per line cycle
+     - Worst latency (cycles)
+   * - 77
+     - 40
+     - 8 and 7 alternately
+     - 24.85
+   * - 64
+     - 40
+     - 7 in every cycle
+     - 24.90
+
+This is a listed miss of the latency limit outside the defaults. Other frame maps were counted only in a
+scratch calculation that is not part of the repository, so no wider range is stated here.
 
 13 Floorplan and power
 ======================
@@ -700,22 +814,74 @@ ingress to the egress breaks the limit in that mode.
 13.1 Outline
 ------------
 
-The outline is a 1.6:1 rectangle with its long side east to west, at 48% starting utilization. The first
-estimate is about 7,300 um\ :sup:`2` of standard cells and 2,247 um\ :sup:`2` of SRAM (8 x 8.36 um x 33.6 um).
-At 48% this needs 19,890 um\ :sup:`2` of core, which is 178 um x 111 um at 1.6:1, so the core is about
-180 um x 112 um. The floorplan script sets the final size from the cell area of the first synthesis, rounded
-to whole rows and sites.
+The outline is a 1.6:1 rectangle with its long side east to west, at 48% starting utilization. It was sized
+at RTL freeze from the synthesized netlist, as derived in the following table, and is now held fixed in whole
+rows and sites. A later netlist raises the utilization instead of moving the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Standard cells, synthesized
+     - 7,457.6 um\ :sup:`2`
+   * - SRAMs, 8 x 8.36 um x 33.6 um
+     - 2,247.2 um\ :sup:`2`
+   * - Core needed at 48%, (7,457.6 + 2,247.2) / 0.48
+     - 20,218.3 um\ :sup:`2`
+   * - Core at 1.6:1
+     - 179.86 um x 112.41 um
+   * - Core in whole sites and rows, 3,328 sites of 0.054 um and 416 rows of 0.270 um
+     - 179.712 um x 112.320 um
+   * - Core area and starting utilization
+     - 20,185.3 um\ :sup:`2`, 48.08%
+   * - Margin on each side, twelve rows
+     - 3.24 um
+   * - Die
+     - 186.192 um x 118.800 um
+
+The width in sites and the height in rows give an aspect of exactly 1.6. The margin holds the M8 and M9
+power ring, which starts 0.8 um from the core and takes two 0.8 um rings with 0.4 um between them, 2.8 um in
+all.
+
+Scan flops, tap cells, buffers and the clock tree add area after synthesis. The utilization of cells, taps
+and macros over the core at each stage of run 008 is given in the following table, as ``make utilization``
+measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells (um\ :sup:`2`)
+     - Utilization
+   * - synthesized netlist
+     - 7,457.6
+     - 48.08%
+   * - floorplan, with scan flops and taps
+     - 8,235.7
+     - 52.51%
+   * - placement
+     - 8,122.9
+     - 51.95%
+   * - clock tree
+     - 8,543.9
+     - 54.03%
+   * - routed and final
+     - 8,567.4
+     - 54.15%
 
 13.2 Macros and logic
 ---------------------
 
-The eight SRAMs (8.36 um x 33.6 um, pins on one long edge on M4) stand in one row, all in the same
-orientation, with the row centred at about 36% of the core height (about 40 um from the south edge, so the
-macros span about 23 um to 57 um). Each SRAM stands above the ingress pins of its lane, so that the write
-path of each lane runs straight north. The lane pitch is 180 / 8 = 22.5 um, which leaves 14.1 um between
-macros. Each macro carries a 1.08 um keep-out halo (four cell rows), which leaves about 12 um of each channel
-for cells and routing. Line logic fills the band below the row and core logic the band above it, and both
-reach the macro pins through the channels. The line band (about 23 um) is wider than its roughly 15% share of
+The eight SRAMs (8.36 um x 33.6 um, pins on one long edge on M4) stand in one row, all in orientation R180,
+which turns the pin edge east into the channel that holds the buffer's write and read registers. The row is
+centred at 36% of the core height, 40.4 um from the south edge of the core, so the macros span about 23.6 um
+to 57.2 um. Each SRAM stands above the ingress pins of its lane, so that the write path of each lane runs
+straight north. The lane pitch is 179.712 / 8 = 22.464 um, which leaves 14.1 um between macros. Each macro
+carries a 1.08 um keep-out halo (four cell rows), which leaves 11.9 um of each channel for cells and routing.
+The line band below the row is then about 22.6 um high and the core band above it about 54.0 um. Line logic fills the band below the row and core logic the band above it, and both
+reach the macro pins through the channels. The line band is wider than its roughly 15% share of
 the cells needs, because the 521 ingress pins and the word crossbar route there. The cfg logic is placed near
 the register port on the west edge. The clock ports sit at mid-height on the west edge with the controllers
 and root gates beside them, and the tree trunks run east along the macro row.
@@ -724,7 +890,7 @@ and root gates beside them, and the tree trunks run east along the macro row.
 ---------
 
 The pins are placed by edge as listed in the following table. The north and south pins are on M5 (48 nm track
-pitch, 3,750 tracks over 180 um) and the west pins on M4.
+pitch, 3,744 tracks over 179.712 um) and the west pins on M4.
 
 .. list-table::
    :header-rows: 1
@@ -770,6 +936,39 @@ port at mid-height on the west edge. An RVT tree over that distance takes an est
 with the 156 ps of the cells exceeds 350 ps. The controllers, root gates and tree are therefore built in SLVT
 or LVT (under 2% of the cells, far inside the limit of 25% SLVT), and the trunks run on M7 with a non-default
 rule. A trial clock tree on the first placed design checks the budget before the outline is fixed.
+
+In run 008 the three cells took about 89 ps at the slow corner with the late derate, on the path from
+``clk_core`` through the egress root gate. The insertion and skew that ``make clock-report`` measured on its
+final database with extracted parasitics are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Insertion margin (ps)
+   * - ``clk_line``
+     - slow
+     - 263.2
+     - 44.8
+     - 86.8
+   * - ``clk_line``
+     - fast
+     - 171.6
+     - 29.7
+     - 178.4
+   * - ``clk_core``
+     - slow
+     - 281.0
+     - 45.5
+     - 69.0
+   * - ``clk_core``
+     - fast
+     - 184.1
+     - 34.8
+     - 165.9
 
 The skew of 80 ps allows 40 ps either side of the mean clock arrival, from which the port budgets count. The
 port paths then have the budgets in the following table at the earliest or latest register.
@@ -860,6 +1059,34 @@ In all, the line domain has 8 chains and 2,803 flops, the core domain 22 chains 
 domain one chain of 161 flops. A load takes 360 cycles of ``tck_scan``, 3.6 us at 100 MHz. The loading of
 chain 31 and the capture sequence are given in the RFA Integration Notes, section 6.
 
+A shift acts differently on the RTL and on the stitched netlist, because the RTL holds no chains. What the
+ports show after a load is given in the following table, for a chain c of L flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - RTL and synthesized netlist
+     - Stitched netlist
+   * - ``scan_out[30:0]``
+     - low
+     - ``scan_out[c]`` repeats ``scan_in[c]`` after L shifts, inverted when L is odd
+   * - ``scan_out[31]``
+     - bit B while ``test_mode`` is high, low outside test mode
+     - the same
+   * - ``egr_*``, ``cfg_rdata``, ``cfg_ack``
+     - the registers behind them take each shift edge as a functional clock edge, with every root gate held
+       open by ``scan_en``, and follow their functional logic
+     - the scan flops behind them shift, so the ports change with the chain data at each shift edge
+
+A capture after a shift therefore starts from the functional state in the RTL and from the loaded state in
+the netlist, which a test at the ports cannot know without the chain order. The scan run of the testbench
+loads every chain with 500 shifts before power-up, which sets bits A and B and shows each chain length at
+``scan_out``. It then runs traffic, stalls the egress and raises and lowers ``scan_en`` without a shift, so
+the capture that it counts at the egress starts from the same state in the RTL and in every netlist, and each
+of the two ``clk_core`` pulses moves the held words one place.
+
 16 Verification
 ===============
 
@@ -925,16 +1152,20 @@ Besides the testbench, the project runs the checks in the following table with s
        idle with the gates closed and in traffic, with a register read in the first cycle after each reset.
        ``scan_out[30:0]`` carry the chain ends once stitched and are not held.
    * - controller simulation
-     - a zero-delay netlist simulation in which each controller gives one launch and one capture pulse per
-       capture and no pulse or glitch when ``scan_en`` switches. Every chain is loaded with zeros before the
-       first capture, as a tester does, because a four-state run of the stitched netlist otherwise shifts
-       unknown datapath values into the gate enable registers.
+     - a zero-delay simulation of the RTL and of a netlist that runs the programming sequence of the RFA
+       Integration Notes, section 6, cycle by cycle, in which each controller must give one launch and one
+       capture pulse per capture and no pulse or glitch when ``scan_en`` switches (``make controller-sim``).
+       Every pattern loads every chain in full, so no unknown datapath value of the four-state netlist reaches
+       the gate enable registers.
    * - measured figures
      - clock insertion and skew of ``clk_line`` and ``clk_core`` at the slow and fast corners, line-down power
        against full load, the SLVT share of cells, and the utilization
    * - floorplan and scan targets
      - a CI check of the placed design against utilization, keep-outs, pin edges, macro orientation, chains and
        routing layers
+   * - hand-off constraints
+     - each hand-off SDC read once in plain OpenSTA with the hand-off netlist and SPEF, with its worst slack
+       and its worst slack at every port held to the sign-off run within 0.5 ps (``make handoff-sdc-check``)
 
 Sign-off draws mutants of the RTL and requires the testbench to catch 26 of 30 over all modules and 14 of 20
 in control logic. The last run caught 28 and 16. The survivors, and the reason that no test at the ports can

@@ -71,25 +71,38 @@ figure() {
 }
 load_start=$(figure load_start_ns)
 load_end=$(figure load_end_ns)
-idle_start=$(figure idle_start_ns)
-idle_end=$(figure idle_end_ns)
+
+# Line-down windows: at a frame end, and mid-frame in 400GbE and 4 x 100GbE
+idle_windows=(idle drop_400 drop_quad)
+declare -A window_start window_end
+window_start[load]=$load_start
+window_end[load]=$load_end
+window_start[idle]=$(figure idle_start_ns)
+window_end[idle]=$(figure idle_end_ns)
+for window in drop_400 drop_quad; do
+  window_start[$window]=$(figure "${window}_start_ns")
+  window_end[$window]=$(figure "${window}_end_ns")
+done
 
 # one dump per window, side by side
-"$work/obj/activity" +test=workload +period_ns=1 +dump_file="$work/load.vcd" \
-  +dump_from_ns="$load_start" +dump_to_ns="$load_end" > "$work/load.log" 2>&1 &
-load_run=$!
-"$work/obj/activity" +test=workload +period_ns=1 +dump_file="$work/idle.vcd" \
-  +dump_from_ns="$idle_start" +dump_to_ns="$idle_end" > "$work/idle.log" 2>&1 &
-idle_run=$!
-wait "$load_run"
-wait "$idle_run"
+runs=()
+for window in load "${idle_windows[@]}"; do
+  "$work/obj/activity" +test=workload +period_ns=1 +dump_file="$work/$window.vcd" \
+    +dump_from_ns="${window_start[$window]}" +dump_to_ns="${window_end[$window]}" > "$work/$window.log" 2>&1 &
+  runs+=($!)
+done
+for run in "${runs[@]}"; do
+  wait "$run"
+done
 
-# The idle run passes the load window on its way, so its figures must match.
-if [ "$(awk '$1 == "FIGURE" && $2 == "load_start_ns" { print $3 }' "$work/idle.log")" != "$load_start" ]; then
-  echo "FAIL: the dump runs do not repeat the workload run"
-  exit 1
-fi
-for window in load idle; do
+# Every dump run passes the load window on its way, so its figures must match.
+for window in "${idle_windows[@]}"; do
+  if [ "$(awk '$1 == "FIGURE" && $2 == "load_start_ns" { print $3 }' "$work/$window.log")" != "$load_start" ]; then
+    echo "FAIL: the $window dump run does not repeat the workload run"
+    exit 1
+  fi
+done
+for window in load "${idle_windows[@]}"; do
   if ! grep -q "^dump " "$work/$window.log"; then
     echo "FAIL: no $window dump, see $work/$window.log"
     exit 1
@@ -100,7 +113,11 @@ done
 # Power
 # ============================================================================
 
+idle_list=""
+for window in "${idle_windows[@]}"; do
+  idle_list+=" $window $work/$window.vcd ${window_start[$window]} ${window_end[$window]}"
+done
 POWER_ODB=$design \
 POWER_LOAD_VCD=$work/load.vcd POWER_LOAD_WINDOW="$load_start $load_end" \
-POWER_IDLE_VCD=$work/idle.vcd POWER_IDLE_WINDOW="$idle_start $idle_end" \
+POWER_IDLE_WINDOWS="$idle_list" \
   openroad -exit -no_init -threads "$threads" scripts/idle_power.tcl 2>&1 | tee "$work/power.log"

@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Run by scripts/idle_power.sh, which sets POWER_ODB, POWER_LOAD_VCD,
-# POWER_IDLE_VCD, POWER_LOAD_WINDOW and POWER_IDLE_WINDOW (start and end, ns).
-# POWER_CORNER is typical (default), slow or fast.
+# POWER_LOAD_WINDOW (start and end, ns) and POWER_IDLE_WINDOWS (name, dump,
+# start and end of each line-down window). POWER_CORNER is typical (default),
+# slow or fast.
 
 set root          [file normalize [file dirname [info script]]/..]
 set design        $::env(POWER_ODB)
@@ -248,8 +249,15 @@ proc window_power {window vcd span} {
 # Windows
 # ============================================================================
 
-set load [window_power load $::env(POWER_LOAD_VCD) $::env(POWER_LOAD_WINDOW)]
-set idle [window_power idle $::env(POWER_IDLE_VCD) $::env(POWER_IDLE_WINDOW)]
+set load  [window_power load $::env(POWER_LOAD_VCD) $::env(POWER_LOAD_WINDOW)]
+set idles [list]
+foreach {window vcd start end} $::env(POWER_IDLE_WINDOWS) {
+  lappend idles [window_power $window $vcd [list $start $end]]
+}
+if {[llength $idles] == 0} {
+  puts "FAIL: no line-down window given"
+  exit 1
+}
 
 # ============================================================================
 # Report
@@ -259,7 +267,7 @@ puts "Idle power of $design"
 puts "Corner [dict get $corners $corner label], functional mode, placement parasitics"
 puts ""
 
-foreach result [list $load $idle] {
+foreach result [list $load {*}$idles] {
   puts [format "Window %s: %.1f to %.1f ns, %d pins, %.2f%% annotated from the dump" \
     [dict get $result window] [dict get $result start] [dict get $result end] \
     [dict get $result pins] [dict get $result annotated]]
@@ -283,38 +291,54 @@ foreach result [list $load $idle] {
   puts ""
 }
 
-puts "Clock gates: rising edges at CLK and at GCLK in each window"
-puts [format "  %-50s %8s %8s %8s %8s  %s" gate load_in load_out idle_in idle_out line_down]
-foreach name [lsort [dict keys [dict get $idle gates]]] {
-  lassign [dict get $load gates $name] load_in load_out
-  lassign [dict get $idle gates $name] idle_in idle_out
-  if {$idle_out == 0} {
-    set state closed
-  } elseif {$idle_out < $idle_in} {
-    set state "partly open"
-  } else {
-    set state open
+# gate edges
+# The pulse gates of the controllers are open in functional mode and are
+# listed only. Every root gate and lane capture gate must pass no edge in a
+# line-down window.
+set held_gates [list]
+foreach name [dict keys [dict get $load gates]] {
+  if {[string match u_clocking.u_gate_* $name] || [string match u_ingress.g_capture*u_lane_gate* $name]} {
+    lappend held_gates $name
   }
-  puts [format "  %-50s %8d %8d %8d %8d  %s" $name $load_in $load_out $idle_in $idle_out $state]
+}
+
+puts "Clock gates: rising edges at CLK and at GCLK in each window"
+set header [format "  %-50s %8s %8s" gate load_in load_out]
+foreach result $idles {
+  append header [format " %13s %13s" "[dict get $result window]_in" "[dict get $result window]_out"]
+}
+puts $header
+set open_gates [list]
+foreach name [lsort [dict keys [dict get $load gates]]] {
+  set line [format "  %-50s %8d %8d" $name {*}[dict get $load gates $name]]
+  set held [expr {[lsearch -exact $held_gates $name] >= 0}]
+  foreach result $idles {
+    lassign [dict get $result gates $name] idle_in idle_out
+    append line [format " %13d %13d" $idle_in $idle_out]
+    if {$held && $idle_out > 0} {
+      lappend open_gates "$name passes $idle_out edges in window [dict get $result window]"
+    }
+  }
+  puts "$line[expr {$held ? "" : "  (not held)"}]"
 }
 puts ""
 
 if {$tree_repeaters == 0} {
-  puts "Note: $design has no clock tree buffers, so the tree's own power is left out of both windows."
+  puts "Note: $design has no clock tree buffers, so the tree's own power is left out of every window."
 }
 
 # ============================================================================
 # Verdict
 # ============================================================================
 
-# Pins that one dump annotates and the other does not would keep the load
-# activity, so both dumps must cover the same pins.
+# Pins that one dump annotates and another does not would keep the load
+# activity, so every dump must cover the same pins.
 set failed 0
-if {[dict get $load from_vcd] != [dict get $idle from_vcd]} {
-  puts "FAIL: the two dumps annotate different pins"
-  set failed 1
-}
-foreach result [list $load $idle] {
+foreach result [list $load {*}$idles] {
+  if {[dict get $result from_vcd] != [dict get $load from_vcd]} {
+    puts "FAIL: the dumps of windows load and [dict get $result window] annotate different pins"
+    set failed 1
+  }
   if {[dict get $result annotated] < $annotated_min} {
     puts [format "FAIL: window %s has %.2f%% of pins annotated, at least %.0f%% needed" \
       [dict get $result window] [dict get $result annotated] $annotated_min]
@@ -325,16 +349,28 @@ if {[dict get $load cells] <= 0} {
   puts "FAIL: no standard-cell power at full load"
   exit 1
 }
-
-set ratio [expr {100.0 * [dict get $idle cells] / [dict get $load cells]}]
-puts [format "FIGURE load_power_mw %.3f" [dict get $load cells]]
-puts [format "FIGURE idle_power_mw %.3f" [dict get $idle cells]]
-puts [format "FIGURE idle_power_ratio_pct %.2f" $ratio]
-
-if {$ratio > $limit_pct} {
-  puts [format "FAIL: standard-cell power with the line down is %.2f%% of full load, limit %.0f%%" $ratio $limit_pct]
+if {[llength $held_gates] == 0} {
+  puts "FAIL: no root or lane gate found in $design"
   set failed 1
 }
+foreach entry $open_gates {
+  puts "FAIL: $entry, with the line down"
+  set failed 1
+}
+
+puts [format "FIGURE load_power_mw %.3f" [dict get $load cells]]
+foreach result $idles {
+  set window [dict get $result window]
+  set ratio  [expr {100.0 * [dict get $result cells] / [dict get $load cells]}]
+  puts [format "FIGURE %s_power_mw %.3f" $window [dict get $result cells]]
+  puts [format "FIGURE %s_power_ratio_pct %.2f" $window $ratio]
+  if {$ratio > $limit_pct} {
+    puts [format "FAIL: standard-cell power in window %s is %.2f%% of full load, limit %.0f%%" \
+      $window $ratio $limit_pct]
+    set failed 1
+  }
+}
+
 if {$failed} {
   exit 1
 }

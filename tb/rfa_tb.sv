@@ -21,6 +21,8 @@ module rfa_tb;
   localparam real DRIVE_DELAY_NS = 0.1;
   localparam real WATCHDOG_NS    = 60000.0;
   localparam int  CFG_TIMEOUT    = 200;
+  localparam int  CHAIN_LIMIT    = 450;
+  localparam int  CHAIN_SHIFTS   = CHAIN_LIMIT + 50;
 
   localparam logic [11:0] ADDR_VERSION         = 12'h000;
   localparam logic [11:0] ADDR_CONTROL         = 12'h001;
@@ -159,9 +161,13 @@ module rfa_tb;
   real           last_transfer_ns     = 0.0;
   bit            order_check          = 1'b0;
   int            previous_client_seen = -1;
+  real           core_edge_ns         = 0.0;
   int            core_reset_edges     = 0;
   int            cfg_reset_edges      = 0;
   bit            previous_ack         = 1'b0;
+
+  // scan
+  bit            chains_stitched      = 1'b0;
 
   // ==========================================================================
   // Clocks
@@ -362,6 +368,23 @@ module rfa_tb;
     line_active = 1'b1;
   endtask
 
+  // The phase is the time from a clk_core edge to the clk_line edge that
+  // captures the first words, in core cycles.
+  task automatic line_start_at_phase(int frame, real phase);
+    real lag;
+    real error;
+    do begin
+      @(posedge clk_line);
+      lag = $realtime + 2.0 * LINE_HALF_NS - core_edge_ns;
+      lag = lag - CORE_PERIOD_NS * $floor(lag / CORE_PERIOD_NS);
+      error = lag - phase * CORE_PERIOD_NS;
+      error = error - CORE_PERIOD_NS * $floor(error / CORE_PERIOD_NS + 0.5);
+    end while (error > 0.04 || error < -0.04);
+    line_frame = frame;
+    line_word = 0;
+    line_active = 1'b1;
+  endtask
+
   task automatic line_stop_at_frame_end();
     line_stop_at_end = 1'b1;
     while (line_active)
@@ -427,6 +450,9 @@ module rfa_tb;
 
   always @(posedge clk_core)
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+
+  always @(posedge clk_core)
+    core_edge_ns = $realtime;
 
   always @(posedge clk_cfg)
     cfg_reset_edges <= rst_cfg_n ? 0 : cfg_reset_edges + 1;
@@ -746,11 +772,55 @@ module rfa_tb;
     begin_group();
     line_start(line_frame + 23);
     wait_line_frames(8);
-    drain("workload end", 200.0);
+    drain("workload line back", 200.0);
     end_group("line back, stream continues");
+    expect_register("DISCARDED_WORDS", ADDR_DISCARDED_WORDS, 32'hffff, 0);
+
+    // line lost mid-frame in both client modes
+    line_start(line_frame + 2);
+    line_loss_mid_frame("400", "400GbE");
+    drain("before 4 x 100GbE", 200.0);
+    expect_register("DISCARDED_WORDS", ADDR_DISCARDED_WORDS, 32'hffff, scoreboard.forced_discards);
+    reconfigure(make_config(128, 7, 6, MODE_4X100GE));
+    line_start(line_frame + 2);
+    acquire("4 x 100GbE acquisition in the workload");
+    line_loss_mid_frame("quad", "4 x 100GbE");
+    drain("workload end", 200.0);
 
     check_status_clean("workload", 37);
-    expect_register("DISCARDED_WORDS", ADDR_DISCARDED_WORDS, 32'hffff, 0);
+  endtask
+
+  // The line drops in row 61 of a frame, where the tracker holds a partial
+  // row and the gearbox and client staging hold partial words. Once the
+  // complete words have left, the drop window must see no egress word, and
+  // the idle power script checks that no root or lane gate passes an edge in
+  // it. The decoder then restarts at a frame start, which the tracker reloads
+  // on the third disagreeing ing_sof.
+  task automatic line_loss_mid_frame(string name, string label);
+    int  words_before;
+    int  reloads_before;
+    real start;
+
+    begin_group();
+    wait_line_frames(1);
+    while (line_word < 8 * 61 + 5)
+      @(posedge clk_line);
+    line_active = 1'b0;
+    #150.0;
+    start = $realtime;
+    words_before = scoreboard.total_words;
+    #1000.0;
+    $display("FIGURE drop_%s_start_ns %0.1f", name, start);
+    $display("FIGURE drop_%s_end_ns %0.1f", name, $realtime);
+    if (scoreboard.total_words != words_before)
+      fail($sformatf("egress words during the line-down window after the drop in %s", label));
+
+    reloads_before = model.reloads;
+    line_start(line_frame + 2);
+    wait_line_frames(5);
+    if (model.reloads != reloads_before + 1)
+      fail("the restart after the drop did not give one tracker reload in the model");
+    end_group({"line lost mid-frame, ", label});
   endtask
 
   // ==========================================================================
@@ -764,6 +834,7 @@ module rfa_tb;
     longint        words_start [4];
     real           rate;
     real           total;
+    real           worst;
 
     value = make_config(64, 7, 6, MODE_4X100GE);
     line_pattern = PATTERN_NOMINAL;
@@ -797,7 +868,7 @@ module rfa_tb;
         fail($sformatf("client %0d throughput %0.1f Gb/s below a quarter of 425", k, rate));
     end
     $display("clients together: %0.1f Gb/s", total);
-    $display("FIGURE latency_cycles %0.2f", scoreboard.worst_latency / CORE_PERIOD_NS);
+    worst = scoreboard.worst_latency;
     end_group("sustained 4 x 100GbE, one client word per gearbox word");
 
     begin_group();
@@ -806,6 +877,26 @@ module rfa_tb;
     wait_line_frames(6);
     line_pattern = PATTERN_NOMINAL;
     end_group("4 x 100GbE with random valid lanes");
+
+    // Eight 64-row frames at the nominal ratio bring every client word back to
+    // the same frame position and lane pattern, so each start phase meets each
+    // worst-case word once. The first frame after a start, whose first row
+    // finds the core pipe gate closed, is measured as well.
+    begin_group();
+    for (int step = 0; step < 8; step++) begin
+      drain($sformatf("4 x 100GbE before start phase %0d/8", step), 100.0);
+      line_start_at_phase(line_frame + 1, step / 8.0);
+      scoreboard.set_latency_window($realtime, 1.0e12);
+      wait_line_frames(9);
+      scoreboard.latency_to = $realtime;
+      #50.0;
+      $display("start phase %0.3f: worst latency %0.2f cycles", step / 8.0,
+               scoreboard.worst_latency / CORE_PERIOD_NS);
+      if (scoreboard.worst_latency > worst)
+        worst = scoreboard.worst_latency;
+    end
+    $display("FIGURE latency_cycles %0.2f", worst / CORE_PERIOD_NS);
+    end_group("4 x 100GbE started at eight phases");
 
     drain("4 x 100GbE end", 200.0);
     check_status_clean("4 x 100GbE", 250);
@@ -831,6 +922,7 @@ module rfa_tb;
     scoreboard.set_latency_window($realtime, $realtime + 1500.0);
     #1500.0;
     worst = scoreboard.worst_latency;
+    $display("OTUC 6 columns: worst latency %0.2f cycles", worst / CORE_PERIOD_NS);
     end_group("OTUC with 6 columns");
 
     // columns 0 act as 8, then 3
@@ -853,6 +945,8 @@ module rfa_tb;
     acquire("OTUC columns 3");
     scoreboard.set_latency_window($realtime, $realtime + 800.0);
     #800.0;
+    $display("OTUC 3 columns, random valid lanes: worst latency %0.2f cycles",
+             scoreboard.worst_latency / CORE_PERIOD_NS);
     if (scoreboard.worst_latency > worst)
       worst = scoreboard.worst_latency;
     end_group("OTUC with 3 columns, random valid");
@@ -1618,6 +1712,80 @@ module rfa_tb;
       fail($sformatf("cfg_ack stuck high on tck_scan after access to 0x%03h", address));
   endtask
 
+  // The cfg mux selects on test_mode, so test_mode moves only while clk_cfg
+  // and tck_scan are both low.
+  task automatic set_test_mode(logic value);
+    @(negedge clk_cfg);
+    #(CFG_HALF_NS / 2.0);
+    test_mode = value;
+  endtask
+
+  function automatic logic chain_bit(int chain, int shift);
+    logic [31:0] mixed;
+    mixed = mix32(chain, shift);
+    return mixed[9];
+  endfunction
+
+  // Loads every chain, with bits B and A last on chain 31. Chains 0 to 30
+  // must either all read low (not stitched) or each repeat its own input
+  // after as many shifts as it holds flops, inverted when that count is odd.
+  task automatic load_chains(logic bit_b, logic bit_a);
+    logic [30:0] sent [CHAIN_SHIFTS];
+    logic [30:0] seen [CHAIN_SHIFTS];
+    int          tied;
+    int          length;
+    bit          match;
+    string       lengths;
+
+    // shift
+    scan_en = 1'b1;
+    for (int i = 0; i < CHAIN_SHIFTS; i++) begin
+      for (int c = 0; c < 31; c++)
+        sent[i][c] = chain_bit(c, i);
+      scan_in[30:0] = sent[i];
+      scan_in[31] = (i == CHAIN_SHIFTS - 2) ? bit_b : (i == CHAIN_SHIFTS - 1) ? bit_a : 1'b0;
+      tck_pulse();
+      seen[i] = scan_out[30:0];
+    end
+    scan_in = '0;
+    if (scan_out[31] !== bit_b)
+      fail($sformatf("scan_out[31] is %b after the load, expected bit B %b", scan_out[31], bit_b));
+
+    // chain ends
+    tied = 0;
+    lengths = "";
+    for (int c = 0; c < 31; c++) begin
+      match = 1'b1;
+      for (int i = 0; i < CHAIN_SHIFTS; i++)
+        if (seen[i][c] !== 1'b0)
+          match = 1'b0;
+      if (match) begin
+        tied++;
+        continue;
+      end
+      length = 0;
+      for (int flops = 1; flops <= CHAIN_LIMIT && length == 0; flops++) begin
+        match = 1'b1;
+        for (int i = flops - 1; i < CHAIN_SHIFTS && match; i++)
+          if (seen[i][c] !== (sent[i + 1 - flops][c] ^ flops[0]))
+            match = 1'b0;
+        if (match)
+          length = flops;
+      end
+      if (length == 0)
+        fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] within %0d shifts", c, c, CHAIN_LIMIT));
+      lengths = {lengths, $sformatf(" %0d", length)};
+    end
+    chains_stitched = (tied == 0);
+    if (tied == 31)
+      $display("chains 0 to 30 not stitched, scan_out[30:0] low");
+    else if (tied == 0)
+      $display("chain lengths:%s", lengths);
+    else
+      fail($sformatf("%0d of the 31 chain outputs are low throughout the load, the others follow their inputs",
+                     tied));
+  endtask
+
   // egress updates in one capture
   task automatic count_capture_updates(output int updates);
     logic [512:0] last;
@@ -1640,6 +1808,20 @@ module rfa_tb;
     logic [31:0]   status;
     frame_config_t value;
 
+    // Bits B = 1 and A = 0 go in with a whole load before power-up, with the
+    // resets held. A shift after the traffic would move the datapath flops
+    // of a stitched netlist and leave the egress in a state that the bench
+    // cannot know, so the capture below follows the traffic without a shift.
+    begin_group();
+    set_test_mode(1'b1);
+    #20.0;
+    load_chains(1'b1, 1'b0);
+    #(TCK_HALF_NS);
+    scan_en = 1'b0;
+    #40.0;
+    set_test_mode(1'b0);
+    end_group("chain load");
+
     value = make_config(64, 3, 6, MODE_400GE);
     line_pattern = PATTERN_NOMINAL;
     ready_mode = READY_HIGH;
@@ -1655,17 +1837,16 @@ module rfa_tb;
     line_active = 1'b0;
     #20.0;
     checks_on = 1'b0;
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     #20.0;
 
-    // Load B = 1 and A = 0, then count egress updates in capture: the core
-    // controller must pass exactly two clk_core pulses.
+    // With B = 1 from the load, scan_en rises and falls without a shift, and
+    // each capture pulse moves the held words one place at the egress.
     begin_group();
     scan_en = 1'b1;
-    scan_shift(1'b1);
-    scan_shift(1'b0);
+    #20.0;
     if (scan_out[31] !== 1'b1)
-      fail("bit B is not 1 after shifting 1 then 0");
+      fail("bit B is not 1 in test mode after the load");
     ready_mode = READY_HIGH;
     #20.0;
     count_capture_updates(updates);
@@ -1703,8 +1884,8 @@ module rfa_tb;
       scan_shift(pattern[i]);
       if (i >= 1 && scan_out[31] !== pattern[i - 1])
         fail($sformatf("scan_out[31] is %b after shift %0d, expected %b", scan_out[31], i, pattern[i - 1]));
-      if (scan_out[30:0] !== '0)
-        fail($sformatf("scan_out[30:0] is 0x%08h, expected 0", scan_out[30:0]));
+      if (!chains_stitched && scan_out[30:0] !== '0)
+        fail($sformatf("scan_out[30:0] is 0x%08h on unstitched chains, expected 0", scan_out[30:0]));
     end
     bit_a = pattern[63];
     bit_b = pattern[62];
@@ -1728,7 +1909,7 @@ module rfa_tb;
     // back to functional mode
     begin_group();
     #20.0;
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     rst_line_n = 1'b0;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
