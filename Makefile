@@ -100,7 +100,7 @@ signoff-run:
 signoff-scripts:
 	status=0; \
 	for target in check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
-	              idle-power slvt-share utilization handoff; do \
+	              idle-power slvt-share utilization handoff handoff-sdc-check layout-units; do \
 	  echo "==== $$target"; \
 	  $(MAKE) $$target FLOW_VARIANT=$(SIGNED_VARIANT) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
 	    SCAN_NETLIST=$(FINAL_ODB) SIM_NETLIST=$(FINAL_NETLIST) FIGURES_ODB=$(FINAL_ODB) \

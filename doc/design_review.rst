@@ -6,8 +6,9 @@ The plan of the block was reviewed before design work by working concrete cases 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each fault was shown with a failing case and fixed in the plan. R1 to R10 come from the
 first review of the plan and S1 to S4 from a second reading of it. The fixes are part of the RFA
-Specification. The runs in the last column are the testbench runs and the checks of the RFA Specification,
-section 16. The faults are listed in the following table.
+Specification. The last column names the testbench runs (by their ``+test`` name) and the make targets of
+the checks in the RFA Specification, section 16, that exercise each case. The faults are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ section 16. The faults are listed in the following table.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - With a frame of 803 words (not a whole number of rows) at 7 words per cycle, the last cycle of a frame
        completes two rows. The Gray write pointer steps from 2 to 4, changing two bits, so the core can sample
@@ -25,22 +26,22 @@ section 16. The faults are listed in the following table.
      - high
      - The frame length is set in rows (FRAME_ROWS) with no padding, so at most one row completes per line
        cycle. A reload discards the partial row.
-     - RTL assertion that the write pointer moves by 0 or 1 per line cycle, in the workload and ``ing_sof``
-       errors runs with 7 and 8 words per cycle across frame ends and an early ``ing_sof``
+     - RTL assertion that the write pointer moves by 0 or 1 per line cycle, active in every run, with
+       ``sof_errors`` giving 7 and 8 words per cycle across frame ends and an early ``ing_sof``
    * - R2
      - The tail padding of a partial row, after a bit rotate of 100, starts inside a 64-bit column (28 data
        bits and 36 pad bits), so a keep mask of whole columns keeps pad or drops data in every frame.
      - high
      - Frames are whole rows that follow one another without a gap. The FAW, overhead, stuff and pad are whole
        64-bit words of the aligned frame.
-     - alignment offsets run, with the FAW at bit offsets 0, 100 and 511
+     - ``offsets``, with the FAW at bit offsets 0, 100 and 511
    * - R3
      - In 4 x 100GbE mode every gearbox word carries one block for each client, so the four staging words
        complete together and three wait for the egress. The pipeline stalls to 4 words in 7 cycles
        (293 Gb/s against 425 Gb/s) and the buffers overflow steadily.
      - high
      - Client k starts its words k blocks after client 0, so one client word completes per gearbox word.
-     - 4 x 100GbE run, measuring throughput with no overflow
+     - ``quad100``, measuring the throughput of each client and reading the overflow flag
    * - R4
      - The latency budget left out the wait for the next row (about 1.2 cycles), counted the staging fill as 3
        cycles instead of 3.6, and left out an egress queue of 3 cycles. The 4 x 100GbE figure was 24.3 to 27
@@ -48,7 +49,7 @@ section 16. The faults are listed in the following table.
      - high
      - Budget recounted to 16.7 and 20.3 cycles. The SRAM outputs feed the first rotate stage, the keep mask is
        formed in the first gearbox stage, and the staggered clients remove the queue.
-     - worst latency per client in the workload, 4 x 100GbE and OTUC runs, against 24 cycles
+     - worst latency per client in ``workload``, ``quad100`` and ``otuc``, against 24 cycles
    * - R5
      - Synchronous resets need clock edges, but the root gates opened only on traffic or ``cfg_req``. A cfg
        reset with ``cfg_req`` low left the registers at their power-up values (``cfg_ack`` unknown in a
@@ -58,8 +59,8 @@ section 16. The faults are listed in the following table.
      - Each gate is held open while its domain is in reset and for four cycles after, the fast gates while a
        register request to them is pending, and the cfg gate while ``cfg_req`` or ``cfg_ack`` is high. The
        enable terms are registered on the free branch.
-     - line reset, core reset and cfg reset runs with the gates closed, registers run with the line down past
-       the hold time, four-state reset simulation
+     - ``line_reset``, ``core_reset`` and ``cfg_reset`` with the gates closed, ``registers`` with status
+       reads after the line has been down past the hold time, ``make reset-sim``
    * - R6
      - A one-cycle core reset in mid-traffic clears the read pointer while the write pointer is at 61. The core
        reads stale rows 0 to 2 and then sees 253 rows available. A line reset drops the Gray pointer from 60 to
@@ -69,15 +70,16 @@ section 16. The faults are listed in the following table.
      - A reset of either fast domain flushes the buffers at both ends before either pointer moves, and holds
        ``egr_valid`` low. Configuration crosses by a level request and acknowledge, and the defaults are sent
        after a cfg reset.
-     - line reset, core reset and cfg reset runs in mid-traffic, with an access at every port in the first
-       cycle after the reset ends
+     - ``line_reset``, ``core_reset`` and ``cfg_reset`` in mid-traffic, with an access at every port in the
+       first cycle after the reset ends
    * - R7
      - The cfg clock mux followed ``scan_en`` while ``clk_cfg`` ran. A fall of ``scan_en`` in a high phase of
        ``clk_cfg`` cut a partial pulse, and a capture window held one or two ``clk_cfg`` edges depending on
        phase.
      - medium
      - The cfg domain runs on ``tck_scan`` in both test modes, and its mux selects on ``test_mode`` alone.
-     - controller simulation of ``scan_en`` switching, capture-mode constraints that time cfg on ``tck_scan``
+     - ``make controller-sim`` (the programming sequence of the RFA Integration Notes, section 6, on the RTL
+       and the netlist), capture-mode constraints that time cfg on ``tck_scan``
    * - R8
      - Holding ``egr_ready`` low for 300 ns overflows the buffers and drops about 124 rows mid-frame. The core
        then takes row 324 for row 200, so the keep masks and the client calendar are wrong until the next
@@ -85,7 +87,7 @@ section 16. The faults are listed in the following table.
      - medium
      - After a dropped row the writer drops up to the next frame start and tags the first row after the gap.
        The core ends the cut frame, discards partial words and keeps checking the alignment.
-     - overflow run, which checks that only whole frames leave and that alignment recovers
+     - ``overflow``, which checks that only whole frames leave and that alignment recovers
    * - R9
      - At the slow corner an RVT controller mux, pulse gate and root gate take about 156 ps, and a tree over the
        236 um from the west clock port to the far corner takes 235 to 353 ps, against 350 ps in all. The core
@@ -94,7 +96,8 @@ section 16. The faults are listed in the following table.
      - high
      - Controllers, gates and tree in SLVT or LVT, trunks on M7 with a non-default rule, enables registered
        beside the root gates, and a trial clock tree on the first placed design before the outline is fixed.
-     - insertion and skew script at the slow and fast corners, on the trial tree and on every routed run
+     - ``make clock-report`` at the slow and fast corners, on the trial tree (run 002) and on every routed
+       run
    * - R10
      - With the 8-bit popcount inside it, the tracker loop takes about 1,157 ps at the slow corner (popcount
        300 ps, three-operand add 442 ps, wrap select 115 ps) against a period of 1,064 ps.
@@ -102,7 +105,7 @@ section 16. The faults are listed in the following table.
      - The valid count and the lane ranks are registered one stage ahead of the tracker, whose loop holds only
        the add, the wrap and the select.
      - placed timing at the slow corner with scan flops, gates, OCV and uncertainty, and sign-off setup in
-       every mode
+       every mode (run 008)
    * - S1
      - In 4 x 100GbE mode and in frame, the line drops briefly and the decoder restarts with ``ing_sof`` at a
        non-zero position. The third disagreement reloads the position and cuts the frame. Only two false frame
@@ -112,8 +115,8 @@ section 16. The faults are listed in the following table.
      - high
      - The first row written after every reload carries the gap tag, so the core discards partial words,
        restarts the client calendar and keeps checking the alignment, as after an overflow.
-     - ``ing_sof`` errors run, with a reload in 4 x 100GbE mode while partial words are held in the gearbox
-       and the staging
+     - ``sof_errors``, with a reload in 4 x 100GbE mode while partial words are held in the gearbox and the
+       staging
    * - S2
      - The write pointer is at 57 and ``rst_core_n`` alone pulses for half a cycle. If each side waits for the
        in-reset flag of the other to rise and fall, the core waits for ever. If only the side that was not
@@ -123,7 +126,7 @@ section 16. The faults are listed in the following table.
      - A four-phase flush handshake in each direction. The side that was reset holds its request until the
        partner acknowledges a zeroed pointer, and neither pointer moves until request and acknowledge are both
        low.
-     - line reset and core reset runs with half-cycle pulses in mid-traffic
+     - ``core_reset`` with a half-cycle pulse and ``line_reset`` with a 3.1 ns pulse, both in mid-traffic
    * - S3
      - Software has set 4 x 100GbE mode. ``rst_core_n`` alone returns the core copy of the mode to the default
        while the register still reads 4 x 100GbE, and nothing sends it again, so traffic resumes in the wrong
@@ -132,8 +135,8 @@ section 16. The faults are listed in the following table.
      - high
      - After a reset of any domain the configuration is sent again by the acknowledged handshake, with the
        root gate of the destination held open and its traffic off until the transfer lands.
-     - line reset, core reset and cfg reset runs with a non-default configuration, in mid-traffic and with the
-       gates closed during line loss
+     - ``line_reset``, ``core_reset`` and ``cfg_reset`` with a non-default configuration, in mid-traffic and
+       with the gates closed during line loss
    * - S4
      - After line loss the aligner keeps the last row while it waits for the next one, and partial words stay
        in the gearbox and the staging. If these words open the core gate, it stays open for the whole outage,
@@ -142,4 +145,4 @@ section 16. The faults are listed in the following table.
      - high
      - The busy terms cover only stages that advance without new input or wait for ``egr_ready``. Retained
        partial words keep their state with the clock stopped, because a new row opens the gate first.
-     - line-down interval of the workload run with partial words retained, and the line-down power figure
+     - line-down interval of ``workload`` with partial words retained, and ``make idle-power``

@@ -60,18 +60,11 @@ The block relies on the chip for the conditions in the following list.
   status reads need both the cfg clock and the clock of the fast domain.
 - The three reset ports are asserted asynchronously, with any width and in any order. Their release is
   synchronized inside the block. Each domain may be reset alone (RFA Specification, section 10).
-- In functional mode ``test_mode`` and ``scan_en`` are held low.
-- ``tck_scan`` is low whenever ``scan_en`` switches. This keeps both inputs of each controller mux quiet at
-  the switch.
+- In functional mode ``test_mode`` and ``scan_en`` are held low. In test mode the pins follow section 6.
 - The fall of ``scan_en`` arrives at the pin as one monotonic edge. Each controller launches on the fourth
   PLL edge, counting the first edge that samples the fall as the first, so the fall must reach the scan flops
   within about three PLL cycles (3.0 ns at ``clk_core``) of reaching the controllers. The ``scan_en`` tree
   inside the block is built to meet this.
-- ``scan_en`` stays low for at least 10 ns in each capture, so that the capture window (at most seven cycles
-  of the slower PLL clock, 7.5 ns) has closed before it rises.
-- ``test_mode`` changes only while ``scan_en`` and ``tck_scan`` are low and the three reset ports are low,
-  because the cfg mux then switches between two clocks that may both be running. All three domains are reset
-  after leaving test mode.
 - The decoder sends frames that are a whole number of rows of eight words, and FRAME_ROWS, PAD_WORDS and
   OTUC_COLUMNS are programmed to its frame format before traffic is expected.
 - The host keeps ``egr_ready`` high often enough for the buffers not to overflow (RFA Specification,
@@ -82,112 +75,471 @@ The block relies on the chip for the conditions in the following list.
 5 Hand-off views
 ================
 
-The Makefile of the repository builds the views in the following table from a clean checkout. ``make
-handoff`` writes them from the final database into ``build/handoff``, after the flow has reached GDS.
+5.1 Views
+---------
+
+``make handoff`` writes the views in the following table from the final database into ``build/handoff``,
+after the flow has reached GDS. The SRAM macro has a typical view only in the kit. Its timing at SS and FF is
+that view with a 10% derate, and the IR analysis assumes 2.5 mW per macro, so every figure that rests on it is
+an estimate. The last column says what rests on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 24 24 38
 
    * - View
-     - Content
-   * - GDS (``rfa.gds``)
-     - layout of the routed block. The kit ships no layout for ``fakeregfile_128x64``, so the macros appear as
-       references without layout and must be filled in with the SRAM view of the chip.
-   * - LEF (``rfa.lef``)
-     - abstract with the outline, the signal pins on M4 and M5, the supply pins on M9 and obstructions on M1
-       to M9
-   * - Liberty (``rfa_slow.lib``, ``rfa_fast.lib``)
-     - timing model of the block in functional mode at the slow and fast corners, each written in a session
-       with only its own corner loaded. The ports are taken as ideal, without the SDC's driving cell, so that
-       the chip's own drivers are counted once. Arcs through the SRAMs rest on the typical-only model of the
-       kit and are estimates.
-   * - Netlist (``rfa.v``, ``rfa_pg.v``)
-     - Verilog netlist of the routed block with the scan chains stitched and ``ALIGN_OFFSETS`` as built,
-       without and with supply pins. The first leaves out tap and filler cells.
-   * - SPEF (``rfa.spef``)
-     - parasitics of the routed block, from the one RC set of the kit
-   * - SDC (``rfa_func.sdc``, ``rfa_shift.sdc``, ``rfa_capture.sdc``)
-     - one file for each mode, with clocks, port budgets and crossing exceptions with their reasons. Each
-       reads ``rfa_clocks.sdc`` and ``rfa_crossings.sdc`` from its own folder, and the port budgets read the
-       mean clock arrival through the helper ``/opt/signoff/sdc.tcl`` of the sign-off installation.
+     - File
+     - Corner or mode
+     - Resting on the typical-only SRAM view
+   * - Layout
+     - ``rfa.gds``
+     - all
+     - nothing. The kit ships no layout for ``fakeregfile_128x64``, so the macros are references without
+       layout, to be filled in with the chip's SRAM view.
+   * - Abstract
+     - ``rfa.lef``
+     - all
+     - nothing. Outline, signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M9.
+   * - Placed and routed design
+     - ``rfa.def``
+     - all
+     - nothing
+   * - Netlist
+     - ``rfa.v``, ``rfa_pg.v``
+     - all modes
+     - nothing. Scan chains stitched and ``ALIGN_OFFSETS`` as built, without and with supply pins. ``rfa.v``
+       leaves out tap and filler cells.
+   * - Parasitics
+     - ``rfa.spef``
+     - every corner (the kit has one RC set)
+     - nothing
+   * - Timing model
+     - ``rfa_slow.lib``, ``rfa_fast.lib``
+     - functional mode at SS and at FF
+     - nothing, because no path between a port and a register passes an SRAM. The ports are ideal,
+       without the SDC's driving cell, so that the chip's own drivers are counted once.
+   * - Constraints
+     - ``rfa_func_ss.sdc``, ``rfa_func_tt.sdc``, ``rfa_func_ff.sdc``
+     - functional mode at SS, TT and FF
+     - the slack of paths to and from the SRAMs (estimates)
+   * - Constraints
+     - ``rfa_shift_ss.sdc``, ``rfa_shift_tt.sdc``, ``rfa_shift_ff.sdc``
+     - shift mode at SS, TT and FF
+     - the slack of paths to and from the SRAMs (estimates)
+   * - Constraints
+     - ``rfa_capture_ss.sdc``, ``rfa_capture_tt.sdc``, ``rfa_capture_ff.sdc``
+     - capture mode at SS, TT and FF
+     - the slack of the SRAM read paths, which run at full rate in capture (estimates)
+
+5.2 Constraints
+---------------
+
+Each hand-off SDC is written by ``scripts/handoff_sdc.tcl`` from the mode SDC of the repository, and its
+banner names the generator, the mode and the corner. It holds standard SDC only. The port budgets of the RFA
+Interface count from the mean clock arrival of the routed tree, which the mode SDCs of the repository take
+from the sign-off installation when they are read. The generator loads the final database at one corner,
+reads the mode SDC and writes each port delay as a plain number relative to the clock edge. That number is
+the budget plus the late arrival at the register nearest the mean for ``-max``, and plus the early arrival
+for ``-min``, as the timer itself treats a reference pin. Output delays subtract the arrival in the same way.
+The arrival differs by corner (for ``clk_line`` 240.0 ps late at SS, 185.0 ps at TT and 157.0 ps at FF), so
+each file holds at its own corner only, with the clocks propagated. Every exception keeps its written reason as a
+comment above it.
+
+In shift mode the hand-off SDC holds ``scan_en`` at 1 on every load of its buffer tree except the ``SE``
+pins of the twelve root and lane clock gates, where the mode SDC holds the port. The kit's clock gate cells
+make their clock arc conditional on ``SE``, and with ``SE`` held at 1 OpenSTA passes no edge through them,
+so every register behind them would be left untimed. Sign-off reads the gate cells without that condition
+and holds the port, which gives the same timing.
+
+``make handoff-sdc-check`` reads each hand-off SDC once in a plain OpenSTA session (``sta``) with the kit's
+Liberty of its corner, ``rfa.v`` and ``rfa.spef``, and sets its worst setup and hold slack beside those of
+the sign-off run. It also enables recovery, removal and clock gating checks, as sign-off does. Because a
+wrong port delay can hide behind the worst slack, it also compares the worst setup and hold slack at every
+endpoint, about 21,900 of each. It fails if an SDC does not load, names an object that is not in the
+netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on the database of run 008
+gave the figures in the following table, in ps, and no endpoint differed by 0.05 ps or more. The worst paths
+of the table pass no SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off SDC
+     - Setup, sign-off
+     - Hold, hand-off SDC
+     - Hold, sign-off
+   * - func
+     - SS
+     - 39.9
+     - 39.9
+     - 24.3
+     - 24.3
+   * - func
+     - TT
+     - 148.9
+     - 148.8
+     - 10.0
+     - 10.0
+   * - func
+     - FF
+     - 210.1
+     - 210.1
+     - -3.3
+     - -3.3
+   * - shift
+     - SS
+     - 491.6
+     - 491.6
+     - -84.8
+     - -84.7
+   * - shift
+     - TT
+     - 626.6
+     - 626.6
+     - -75.1
+     - -75.0
+   * - shift
+     - FF
+     - 702.7
+     - 702.7
+     - -72.7
+     - -72.7
+   * - capture
+     - SS
+     - 39.9
+     - 39.9
+     - -25.0
+     - -25.0
+   * - capture
+     - TT
+     - 148.9
+     - 148.8
+     - -26.1
+     - -26.1
+   * - capture
+     - FF
+     - 210.1
+     - 210.1
+     - -29.0
+     - -29.0
+
+The negative hold figures are the open sign-off misses of run 008 and belong to that database, not to the
+constraints.
 
 6 Controller programming note
 =============================
 
-6.1 Chains
+6.1 Pin settings
+----------------
+
+The block is tested through 32 scan chains, shifted by ``tck_scan``, and two clock controllers that give
+at-speed capture pulses of the PLL clocks. The settings of the pins in each mode are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 27 27
+
+   * - Pin
+     - Functional
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``tck_scan``
+     - low or running
+     - one pulse per shift cycle, 100 MHz
+     - low, or one pulse for a cfg capture
+   * - ``clk_line``, ``clk_core``
+     - running
+     - running
+     - running
+   * - ``clk_cfg``
+     - running
+     - not used
+     - not used
+   * - ``rst_line_n``, ``rst_core_n``, ``rst_cfg_n``
+     - high after reset
+     - static
+     - static
+   * - ``scan_in[31:0]``
+     - not used
+     - chain data
+     - static
+   * - ``ing_*``, ``egr_ready``, ``cfg_*`` inputs
+     - traffic
+     - not used
+     - static pattern values
+
+In test mode the reset synchronizers are bypassed, so each reset port acts directly on its domain as an
+ordinary input of the pattern. The sequence of section 6.5 holds the three reset ports low through the whole
+of test mode.
+
+6.2 Chains
 ----------
 
-The block has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]``, all shifted by ``tck_scan`` while
-``scan_en`` is high. Chains 0 to 30 are stitched by the flow, each within one domain and at most 450 flops
-long. Chain 31 is the controller configuration chain. It holds two flops, at-speed bit A for controller A
-(line) and at-speed bit B for controller B (core), in the order ``scan_in[31]``, A, B, ``scan_out[31]``.
-Chain 31 is clocked by ``tck_scan`` in every mode and shifts only while ``scan_en`` is high. The bits have
-no effect in functional mode.
+Chains 0 to 30 are stitched by the flow by location, each within one domain and at most 450 flops long. Chain
+c runs from ``scan_in[c]`` to ``scan_out[c]``. Each flop passes its inverted output to the next, so a chain of
+odd length inverts the shifted data. The chains of run 008 are given in the following table. A new build can
+change them, and the list that the flow writes with it (``scan_chains.txt``) is the reference.
 
-6.2 Loading the at-speed bits
------------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 10 44
 
-Chain 31 shifts together with the other chains in each load, so only its last two shift cycles matter. The
-value on ``scan_in[31]`` at the last shift edge of a load lands in bit A, and the value at the edge before it
-lands in bit B. Earlier values on ``scan_in[31]`` are don't-care. During the unload, ``scan_out[31]`` shows
-bit B at once and bit A after the first shift edge, and the rest of the chain 31 output is the padding
-shifted in.
+   * - Chains
+     - Domain
+     - Flops each
+     - Inverts
+     - Pins
+   * - 0 to 5
+     - line
+     - 360
+     - no
+     - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - line
+     - 323
+     - yes
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - line
+     - 320
+     - no
+     - ``scan_in[7]``, ``scan_out[7]``
+   * - 8 to 15
+     - core
+     - 332
+     - no
+     - ``scan_in[8]`` to ``scan_in[15]``, ``scan_out[8]`` to ``scan_out[15]``
+   * - 16
+     - core
+     - 333
+     - yes
+     - ``scan_in[16]``, ``scan_out[16]``
+   * - 17 to 24
+     - core
+     - 332
+     - no
+     - ``scan_in[17]`` to ``scan_in[24]``, ``scan_out[17]`` to ``scan_out[24]``
+   * - 25
+     - core
+     - 347
+     - yes
+     - ``scan_in[25]``, ``scan_out[25]``
+   * - 26
+     - core
+     - 346
+     - no
+     - ``scan_in[26]``, ``scan_out[26]``
+   * - 27
+     - core
+     - 347
+     - yes
+     - ``scan_in[27]``, ``scan_out[27]``
+   * - 28
+     - core
+     - 346
+     - no
+     - ``scan_in[28]``, ``scan_out[28]``
+   * - 29
+     - core
+     - 347
+     - yes
+     - ``scan_in[29]``, ``scan_out[29]``
+   * - 30
+     - cfg
+     - 161
+     - yes
+     - ``scan_in[30]``, ``scan_out[30]``
+   * - 31
+     - controller configuration
+     - 2
+     - no
+     - ``scan_in[31]``, ``scan_out[31]``
 
-6.3 Capture sequence
+The longest chain sets the shift length L, which is 360 in run 008. A chain of n flops ignores the first L - n
+bits of each load, and the first n bits of each unload carry its captured contents.
+
+6.3 Controller chain
 --------------------
 
-A pattern runs as follows.
-
-#. Enter test mode once, as described in section 4, and hold the reset ports as the pattern requires. In test
-   mode the reset synchronizers are bypassed, so each reset port acts directly on its domain and can be used
-   by the ATPG as an ordinary input that is static during shift and capture.
-#. With ``tck_scan`` low, raise ``scan_en`` and shift as many ``tck_scan`` cycles as the longest chain holds,
-   with bits A and B last on ``scan_in[31]``.
-#. With ``tck_scan`` low, lower ``scan_en``.
-#. Each controller whose bit is set gives one launch and one capture pulse of its PLL clock, on the fourth and
-   fifth PLL edges, counting the first edge that samples ``scan_en`` low as the first. A controller whose bit
-   is clear gives no pulse.
-#. For a pattern that captures the cfg domain, give one ``tck_scan`` pulse while ``scan_en`` is low, after
-   the PLL pulses.
-#. After at least 10 ns with ``scan_en`` low, raise ``scan_en`` with ``tck_scan`` low, and unload while the
-   next pattern loads.
-
-A root gate passes the capture pulses only if the enable register beside it was loaded with 1, and a lane
-capture gate in the line ingress only if its ``ing_valid`` input is 1 during the capture. The ATPG treats
-both as ordinary logic. The SRAMs are not scanned, and their read paths are timed at full rate in capture
-mode.
-
-The two PLL clocks have no fixed phase relation. With both bits set, the line and core domains capture in the
-same window, and registers that capture data from the other domain (the first stages of the synchronizers and
-the core registers fed by SRAM data) must be masked. Patterns with one bit set avoid this, since a domain
-whose bit is clear gets no clock and keeps its loaded state.
-
-6.4 What each domain receives
------------------------------
-
-The clock that each domain receives in each phase of a pattern is given in the following table.
+Chain 31 holds the two at-speed bits, in the order ``scan_in[31]``, bit A (controller A, line, flop
+``u_clocking.at_speed_line``), bit B (controller B, core, flop ``u_clocking.at_speed_core``), ``scan_out[31]``. It is clocked by ``tck_scan`` in every mode, shifts only while
+``scan_en`` is high, and has no reset. ``scan_out[31]`` shows bit B in test mode and is held low outside it.
+The bits select the capture pulses as given in the following table.
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain
-     - Shift
-     - Capture, bit set
-     - Capture, bit clear
-   * - line (bit A)
-     - ``tck_scan``
+   * - Bit A
+     - Bit B
+     - Line domain in a capture
+     - Core domain in a capture
+   * - 0
+     - 0
+     - no pulse
+     - no pulse
+   * - 1
+     - 0
      - one launch and one capture pulse of ``clk_line``
-     - none
-   * - core (bit B)
-     - ``tck_scan``
+     - no pulse
+   * - 0
+     - 1
+     - no pulse
      - one launch and one capture pulse of ``clk_core``
-     - none
-   * - cfg
+   * - 1
+     - 1
+     - one launch and one capture pulse of ``clk_line``
+     - one launch and one capture pulse of ``clk_core``
+
+The value applied to ``scan_in[31]`` in cycle L - 1 of a load lands in bit A, and the value of cycle L - 2 in
+bit B. Earlier values fall out of the chain. In the unload, the strobe of cycle 0 reads bit B and that of cycle
+1 reads bit A.
+
+The two PLL clocks have no fixed phase relation. With both bits set, the line and core domains capture in the
+same window, and registers that capture data from the other domain (the first stages of the synchronizers and
+the core registers fed by SRAM data) must be masked. A pattern with one bit set avoids this, since a domain
+whose bit is clear gets no clock and keeps its loaded state.
+
+6.4 Tester cycle
+----------------
+
+Every tester cycle lasts 10 ns. In a cycle with a pulse, ``tck_scan`` rises at 0 ns and falls at 5 ns. The
+tester applies its inputs at 2 ns, inside the window of 0 to 4.0 ns after the rise that the constraints
+allow, and strobes the outputs at 8 ns, after they have settled 4.0 ns before the next rise. ``scan_en``,
+``test_mode`` and the reset ports change only in a cycle without a pulse.
+
+6.5 Pattern sequence
+--------------------
+
+A pattern runs in L + 4 cycles, 364 cycles or 3.64 us in run 008. Its shift also unloads the pattern before it,
+as given in the following table, where the cycles are counted from the rise of ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 26 30
+
+   * - Cycle
      - ``tck_scan``
-     - the ``tck_scan`` pulses that the tester gives
-     - the ``tck_scan`` pulses that the tester gives
-   * - controller configuration chain
-     - ``tck_scan``, shifting
-     - ``tck_scan``, holding
-     - ``tck_scan``, holding
+     - ``scan_en``
+     - ``scan_in``
+     - Strobe and other pins
+   * - 0
+     - low
+     - rises at 2 ns
+     - load bit 0
+     - unload bit 0 (bit B on ``scan_out[31]``)
+   * - 1 to L - 3
+     - pulse
+     - 1
+     - load bits 1 to L - 3
+     - unload bits 1 to L - 3 (bit A in cycle 1)
+   * - L - 2
+     - pulse
+     - 1
+     - load bit L - 2, bit B on ``scan_in[31]``
+     - unload bit L - 2
+   * - L - 1
+     - pulse
+     - 1
+     - load bit L - 1, bit A on ``scan_in[31]``
+     - unload bit L - 1
+   * - L
+     - pulse
+     - 1
+     - not used
+     - last shift, ``scan_out[31]`` shows the new bit B
+   * - L + 1
+     - low
+     - falls at 2 ns
+     - held
+     - functional inputs take their pattern values at 2 ns, then the launch and capture pulses of each
+       enabled controller
+   * - L + 2
+     - low
+     - 0
+     - held
+     - none
+   * - L + 3
+     - pulse for a cfg capture, otherwise low
+     - 0
+     - held
+     - functional outputs strobed at 8 ns
+
+The next pattern starts with its cycle 0. ``scan_en`` falls 7 ns after the last shift pulse has fallen, with
+``tck_scan`` low. Each enabled controller samples the fall with a two-stage synchronizer on its PLL clock and
+gives its launch pulse on the fourth PLL edge, counting the first edge that samples ``scan_en`` low as the
+first, and its capture pulse on the fifth. The capture pulse ends at most 5.5 PLL periods after the fall, or
+6.5 periods (6.9 ns at ``clk_line``) if the synchronizer resolves late, so both pulses are over within cycle
+L + 1. Cycle L + 2 is margin. The cfg capture pulse of cycle L + 3 comes 18 ns after the fall, and
+``scan_en`` rises again 30 ns after its fall.
+
+Test mode is entered from functional mode in two cycles without a pulse. The reset ports fall at 2 ns of the
+first, and ``test_mode`` rises at 2 ns of the second, which is followed by cycle 0 of the first pattern. After
+the last pattern, one more load with zeros on ``scan_in[31]`` unloads it, so that the fall of ``scan_en`` at
+its end starts no capture. Two cycles later ``test_mode`` falls, and two cycles after that the reset ports
+rise and each domain leaves reset through its synchronizer. While ``test_mode`` changes, the cfg mux moves
+between ``clk_cfg`` and ``tck_scan``, which are unrelated, so the cfg domain may take a partial pulse. The cfg
+reset, held low, makes this harmless.
+
+6.6 Root and lane gates in capture
+----------------------------------
+
+Each root clock gate has its ``SE`` on ``scan_en``, so it passes every ``tck_scan`` pulse in shift. In capture
+``SE`` is 0 and the gate passes a PLL pulse only if its enable register, a scan flop on the free branch beside
+the gate, holds 1 while the clock is low before that pulse. The value loaded by the shift therefore decides
+the launch pulse, and the value that the launch pulse clocks into the enable register decides the capture
+pulse. With the domain's reset port held low, the enable register loads 1 at the launch pulse, so the capture
+pulse always reaches the gated branch. The cfg root gate works the same way on the ``tck_scan`` pulse. The
+lane capture gates of the ingress are enabled by ``ing_valid[i]`` directly, so lane i's data registers take
+both pulses when ``ing_valid[i]`` is 1 in capture and none when it is 0. The ATPG treats every gate as
+ordinary logic. The SRAMs are not scanned, and their read paths are timed at full rate in capture mode.
+
+6.7 What the block guarantees
+-----------------------------
+
+With the pins driven as in sections 6.4 and 6.5, the block guarantees the following:
+
+- In each capture, each controller whose bit is 1 gives exactly one launch and one capture pulse of its PLL
+  clock, both of full width and one PLL period apart, and a controller whose bit is 0 gives none.
+- No domain clock makes a pulse or a glitch when ``scan_en`` rises or falls.
+- In shift, every domain and chain 31 take every ``tck_scan`` pulse. In capture, the line and core domains
+  take no ``tck_scan`` pulse, the cfg domain takes exactly the ``tck_scan`` pulses given, and chain 31 holds.
+
+6.8 What the tester must not do
+-------------------------------
+
+The guarantees hold only if the tester does none of the following:
+
+- change ``scan_en`` in a cycle with a ``tck_scan`` pulse, or while ``tck_scan`` is high
+- raise ``scan_en`` less than 10 ns after it fell, which could cut a capture pulse at the controller mux
+- lower ``scan_en`` less than 10 ns after it rose, since the controller must see it high before the fall
+  starts a window
+- give a ``tck_scan`` pulse in cycles L + 1 and L + 2, where the cfg domain would change while the fast
+  domains capture
+- change ``test_mode`` during a pattern, or while any reset port is high
+- let a PLL clock stop or change its period from cycle L - 1 to the end of cycle L + 2
+- change a functional input between cycle L + 1 and the next cycle 0
+
+6.9 Simulation of the sequence
+------------------------------
+
+``make controller-sim`` runs the sequence of sections 6.4 and 6.5 cycle by cycle in a zero-delay Icarus
+simulation, once on the RTL and once on a netlist, with L taken from the chain list of that netlist. It runs
+24 patterns, six for each setting of bits A and B, with a cfg capture pulse in eight of them. To place the
+fall of ``scan_en`` at six phases of each PLL clock and its rise at six others, one low phase of each PLL
+clock is lengthened in the middle of the shift and in cycle L + 3, where no controller counts edges. It checks every edge of each
+domain clock against an edge of its source, the pulse counts in each shift and capture, the pulse spacing and
+width, the quiet of every domain clock within 2 ns of each ``scan_en`` change, and the bits of chain 31 at the
+strobes, and it checks functional clocking before and after test mode. The data on chains 0 to 30 is all
+zeros or all ones, and the functional inputs are held at 0. The run on the RTL and on the final netlist of
+run 008 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
+test mode, or any value of the captured data.

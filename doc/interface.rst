@@ -620,6 +620,14 @@ Where it says that the order is free, either outcome is correct, and a testbench
        latest value of each register.
    * - COUNTER_CLEAR written more than once for one domain before the next transfer to it starts
      - The writes give one clear.
+   * - COUNTER_CLEAR with both bits set
+     - Each fast domain clears when its own transfer lands. The two transfers land at unrelated times, and
+       their order is free.
+   * - A read of CONFIG_STATUS while a transfer lands
+     - The read returns the pending bit as it stands at the cfg edge that forms the answer, set or clear. The
+       order is free.
+   * - A configuration write with the line down and the fast root gates closed
+     - The transfer holds the root gate of its destination open until it lands, so it lands as under traffic.
    * - COUNTER_CLEAR and a counting event in the same cycle
      - The clear acts on the first edge of the counting unit after the transfer lands. Events before that edge
        are cleared and events after it are counted. An event on that edge may be counted or lost, and the order

@@ -29,11 +29,8 @@ if {$::env(ECO_CHANGED) == 0} {
 # An incremental detailed route on the routed block left the old wires of
 # every net beside the new ones (877,577 violations in its first pass), so
 # the signal wires are removed and the whole block is routed again from new
-# guides. The tree's nets keep their non-default rules.
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
+# guides. The global router takes a net with a wire as routed, so the wires
+# go first.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -46,5 +43,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO route: wires of $removed nets removed"
+
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

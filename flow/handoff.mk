@@ -87,19 +87,22 @@ handoff-sdc:
 
 # Each hand-off SDC read once by plain OpenSTA with the hand-off netlist and
 # SPEF, its worst slack set beside the sign-off run's. CHECK_SDC_DIR names
-# another folder of SDCs, such as a bad case.
+# another folder of SDCs, such as a bad case, and CHECK_MODES and
+# CHECK_CORNERS a part of the set.
 CHECK_SDC_DIR ?= $(HANDOFF_DIR)
-HANDOFF_CHECK := $(HANDOFF_DIR)/sdc_check.txt
+CHECK_MODES   ?= $(HANDOFF_MODES)
+CHECK_CORNERS ?= $(HANDOFF_SDC_CORNERS)
+HANDOFF_CHECK  = $(CHECK_SDC_DIR)/sdc_check.txt
 
 handoff-sdc-check:
 	@status=0; \
 	rm -f $(HANDOFF_CHECK); \
 	printf '%-8s %-3s  %9s %9s %6s  %9s %9s %6s\n' mode corner setup signoff diff hold signoff diff > $(HANDOFF_CHECK).new; \
-	for pair in $(HANDOFF_SDC_CORNERS); do \
+	for pair in $(CHECK_CORNERS); do \
 	  corner=$${pair%:*}; kit=$${pair#*:}; \
 	  $(HANDOFF_LIBRARIES); \
-	  for mode in $(HANDOFF_MODES); do \
-	    log=$(HANDOFF_DIR)/sdc_check_$${mode}_$${corner,,}.log; \
+	  for mode in $(CHECK_MODES); do \
+	    log=$(CHECK_SDC_DIR)/sdc_check_$${mode}_$${corner,,}.log; \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBRARIES="$$libraries" HANDOFF_DIR=$(HANDOFF_DIR) \
 	    CHECK_SDC_DIR=$(CHECK_SDC_DIR) CHECK_SIGNOFF=$(HANDOFF_SIGNOFF) \
 	      sta -no_init -no_splash -exit $(CURDIR)/scripts/handoff_sdc_check.tcl > $$log 2>&1 || status=1; \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # figures.mk
-# Idle power, SLVT share and utilization targets
+# Idle power, SLVT share, utilization and layout pictures
 # ----------------------------------------------------------------------------
 
 # Included after flow/flow.mk, which sets FLOW_RESULTS.
@@ -31,3 +31,25 @@ slvt-share:
 utilization:
 	UTILIZATION_ODBS="$(UTILIZATION_STAGES)" openroad -exit -no_init -threads $(FIGURES_THREADS) \
 	  $(CURDIR)/scripts/utilization.tcl
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+# Placement coloured by unit beside the layout, from one database. A routed
+# database also shows its upper signal wires.
+UNITS_ODB   ?= $(FIGURES_ODB)
+UNITS_DIR   := $(CURDIR)/build/figures/layout
+UNITS_STAGE  = $(basename $(notdir $(UNITS_ODB)))
+UNITS_STEM   = $(UNITS_DIR)/$(FLOW_VARIANT)_$(UNITS_STAGE)
+
+.PHONY: layout-units
+
+layout-units:
+	@test -s "$(UNITS_ODB)" || { echo "FAIL: no database to draw ($(UNITS_ODB))"; exit 1; }
+	mkdir -p $(UNITS_DIR)
+	UNITS_ODB=$(UNITS_ODB) UNITS_OUT=$(UNITS_STEM)_units.txt openroad -exit -no_init -threads 1 \
+	  $(CURDIR)/scripts/layout_units.tcl
+	echo "read_db $(UNITS_ODB); write_def $(UNITS_STEM).def" | openroad -exit -no_init
+	$(PYTHON_EXE) $(CURDIR)/scripts/layout_image.py $(UNITS_STEM).def $(UNITS_STEM)_units.png 900 \
+	  --units $(UNITS_STEM)_units.txt $(if $(filter 5_route 6_final,$(UNITS_STAGE)),--wires)

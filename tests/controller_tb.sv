@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // controller_tb.sv
-// Capture pulses and scan_en switching on the netlist
+// Controller programming sequence on the RTL or netlist
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -13,14 +13,20 @@ module controller_tb;
   localparam real LINE_PERIOD = 1.064;
   localparam real CORE_PERIOD = 1.000;
   localparam real CFG_PERIOD  = 8.000;
-  localparam real TCK_HIGH    = 5.000;
-  localparam real TCK_LOW     = 5.000;
-  localparam real QUIET_NS    = 2.000;
-  localparam real CAPTURE_NS  = 40.000;
-  localparam real WATCHDOG_NS = 20000.0;
-  localparam int  CHAIN_LOAD  = 450;
 
-  // capture phases, as fractions of the reference PLL period
+  // tester cycle on tck_scan
+  localparam real CYCLE_NS    = 10.0;
+  localparam real APPLY_NS    = 2.0;
+  localparam real TCK_FALL_NS = 5.0;
+  localparam real STROBE_NS   = 8.0;
+
+  localparam real QUIET_NS    = 2.0;
+  localparam real WATCHDOG_NS = 200000.0;
+
+  // The shift length is the longest chain of the build under test.
+  int shift_cycles = 360;
+
+  // scan_en phases, as fractions of a PLL period after its rising edge
   localparam int PHASES = 6;
 
   function automatic real phase_of(int index);
@@ -64,16 +70,6 @@ module controller_tb;
   logic [31:0]  scan_in    = '0;
   logic [31:0]  scan_out;
 
-  // The core clock starts a quarter period late, so its edges never meet
-  // the line clock's edges in the same picosecond.
-  always #(LINE_PERIOD / 2.0) clk_line = !clk_line;
-  always #(CFG_PERIOD / 2.0) clk_cfg = !clk_cfg;
-
-  initial begin
-    #(CORE_PERIOD / 4.0);
-    forever #(CORE_PERIOD / 2.0) clk_core = !clk_core;
-  end
-
   rfa dut (
     .clk_line   (clk_line),
     .clk_core   (clk_core),
@@ -103,10 +99,58 @@ module controller_tb;
   );
 
   // ==========================================================================
+  // PLL clocks
+  // ==========================================================================
+
+  // The PLL clocks are asynchronous to the tester. To place a scan_en change
+  // at a chosen phase, a target time is set and the next low phase is
+  // stretched so that a rising edge falls on it. Targets are set only in the
+  // middle of the shift and in cycle L+3, where no controller counts edges.
+  realtime line_target = -1.0;
+  realtime core_target = -1.0;
+
+  function automatic real stretch_to(realtime target, real period);
+    real ahead;
+    ahead = target - ($realtime + period / 2.0);
+    return ahead - period * $floor(ahead / period);
+  endfunction
+
+  initial begin
+    forever begin
+      clk_line = 1'b1;
+      #(LINE_PERIOD / 2.0);
+      clk_line = 1'b0;
+      if (line_target >= 0.0) begin
+        #(LINE_PERIOD / 2.0 + stretch_to(line_target, LINE_PERIOD));
+        line_target = -1.0;
+      end else begin
+        #(LINE_PERIOD / 2.0);
+      end
+    end
+  end
+
+  initial begin
+    #(CORE_PERIOD / 4.0);
+    forever begin
+      clk_core = 1'b1;
+      #(CORE_PERIOD / 2.0);
+      clk_core = 1'b0;
+      if (core_target >= 0.0) begin
+        #(CORE_PERIOD / 2.0 + stretch_to(core_target, CORE_PERIOD));
+        core_target = -1.0;
+      end else begin
+        #(CORE_PERIOD / 2.0);
+      end
+    end
+  end
+
+  always #(CFG_PERIOD / 2.0) clk_cfg = !clk_cfg;
+
+  // ==========================================================================
   // Observed clocks
   // ==========================================================================
 
-  // sources first, then the domain clocks inside the netlist
+  // sources first, then the domain clocks inside the design
   localparam int SOURCE_LINE = 0;
   localparam int SOURCE_CORE = 1;
   localparam int SOURCE_CFG  = 2;
@@ -154,9 +198,10 @@ module controller_tb;
   // Edge monitors
   // ==========================================================================
 
-  int      errors   = 0;
-  logic    watching = 1'b0;
-  logic    quiet    = 1'b0;
+  int      errors        = 0;
+  logic    watching      = 1'b0;
+  logic    quiet         = 1'b0;
+  logic    unwatched_cfg = 1'b0;
   string   quiet_reason;
   int      rises      [SIGNALS];
   realtime last_change[SIGNALS];
@@ -204,13 +249,14 @@ module controller_tb;
   // Every edge of a domain clock must come from an edge of its parent in
   // the same time step, carry its parent's value and be 0 or 1. A pulse gate
   // output may drop only at the PLL clock's fall, so a runt pulse shows as a
-  // short high time.
+  // short high time. While test_mode switches, the cfg mux moves between two
+  // unrelated clocks and the cfg domain, held in reset, is not watched.
   for (genvar i = 0; i < SIGNALS; i++) begin : g_monitor
     logic previous = 1'bx;
 
     always @(signal[i]) begin
       last_change[i] = $realtime;
-      if (watching && i >= LINE_FREE) begin
+      if (watching && i >= LINE_FREE && !(unwatched_cfg && (i == CFG_FREE || i == CFG_GATED))) begin
         if (signal[i] !== 1'b0 && signal[i] !== 1'b1)
           fail($sformatf("%s is %b", name_of(i), signal[i]));
         else if (quiet)
@@ -253,50 +299,146 @@ module controller_tb;
       fail($sformatf("%s has a %0.3f ns pulse in %s", name_of(index), short_high[index], window));
   endtask
 
-  // Resets are held asserted through test mode, so the enable register
-  // beside each root gate loads 1 on the launch edge and the capture pulse
-  // always passes. The launch pulse passes only if the register already
-  // held 1, which the scan data decides.
+  // The reset ports are held low through test mode, so the enable register
+  // beside each root gate loads 1 on the launch pulse and the capture pulse
+  // always passes. The launch pulse passes only if the register was loaded
+  // with 1, which the scan data decides.
   task automatic expect_gated(int index, int free, string window);
     if (rises[index] > rises[free] || rises[index] < rises[free] - 1)
       fail($sformatf("%s has %0d rising edges in %s against %0d on %s", name_of(index), rises[index],
                      window, rises[free], name_of(free)));
   endtask
 
-  // ==========================================================================
-  // Tester steps
-  // ==========================================================================
+  // chain 31 as last loaded, seen again in the unload; unknown before the
+  // first load, since the at-speed bits have no reset
+  logic unload_known = 1'b0;
+  logic unload_a     = 1'b0;
+  logic unload_b     = 1'b0;
 
-  // Scan data changes in the low phase, a full TCK_LOW before the edge.
-  task automatic tck_pulse();
-    #(TCK_LOW);
-    tck_scan = 1'b1;
-    #(TCK_HIGH);
-    tck_scan = 1'b0;
+  task automatic expect_scan_out(logic expected, string when);
+    if (scan_out[31] !== expected)
+      fail($sformatf("scan_out[31] is %b %s, expected %b", scan_out[31], when, expected));
   endtask
 
-  // Change scan_en at a phase of one PLL clock, with no domain clock edge
-  // allowed from QUIET_NS before the change to QUIET_NS after it.
-  task automatic switch_scan_en(logic value, int reference, real phase);
+  // ==========================================================================
+  // Tester cycles
+  // ==========================================================================
+
+  // Each cycle is CYCLE_NS long: tck_scan rises at 0 ns in a cycle with a
+  // pulse and falls at TCK_FALL_NS, inputs are applied at APPLY_NS and the
+  // outputs are strobed at STROBE_NS. A cycle runs up to its apply point,
+  // then up to its strobe point, then to its end.
+  task automatic cycle_to_apply(bit pulse);
+    tck_scan = pulse;
+    #(APPLY_NS);
+  endtask
+
+  task automatic cycle_to_strobe();
+    #(TCK_FALL_NS - APPLY_NS);
+    tck_scan = 1'b0;
+    #(STROBE_NS - TCK_FALL_NS);
+  endtask
+
+  task automatic cycle_to_end();
+    #(CYCLE_NS - STROBE_NS);
+  endtask
+
+  task automatic idle_cycle();
+    cycle_to_apply(1'b0);
+    cycle_to_strobe();
+    cycle_to_end();
+  endtask
+
+  // scan_en changes in a cycle without a pulse, and no domain clock may
+  // move from QUIET_NS before the change to QUIET_NS after it.
+  task automatic scan_en_cycle(logic value);
     if (value)
       quiet_reason = $sformatf("within %0.1f ns of scan_en rising", QUIET_NS);
     else
       quiet_reason = $sformatf("within %0.1f ns of scan_en falling", QUIET_NS);
     quiet = 1'b1;
-    #(QUIET_NS);
-    if (reference == SOURCE_LINE) begin
-      @(posedge clk_line);
-      #(phase * LINE_PERIOD);
-    end else begin
-      @(posedge clk_core);
-      #(phase * CORE_PERIOD);
-    end
+    cycle_to_apply(1'b0);
     scan_en = value;
     #(QUIET_NS);
     quiet = 1'b0;
+    #(TCK_FALL_NS - APPLY_NS - QUIET_NS);
+    #(STROBE_NS - TCK_FALL_NS);
+    if (value && unload_known)
+      expect_scan_out(unload_b, "at the first unload strobe");
+    cycle_to_end();
   endtask
 
-  // functional clocks
+  // ==========================================================================
+  // Pattern
+  // ==========================================================================
+
+  // Load L = shift_cycles bits into every chain (cycles 0 to L), lower
+  // scan_en in cycle L+1, wait in cycle L+2 for the PLL pulses, give the cfg
+  // capture pulse in cycle L+3 if wanted, and strobe there. The unload of
+  // the previous pattern runs in cycles 0 to L-1 of this one.
+  task automatic run_pattern(bit bit_a, bit bit_b, bit cfg_capture, int phase, logic [30:0] fill, string window);
+    // cycle 0
+    clear_counts();
+    scan_en_cycle(1'b1);
+
+    // cycles 1 to L
+    for (int k = 1; k <= shift_cycles; k++) begin
+      cycle_to_apply(1'b1);
+      scan_in[30:0] = fill;
+      if (k == shift_cycles - 2)
+        scan_in[31] = bit_b;
+      else if (k == shift_cycles - 1)
+        scan_in[31] = bit_a;
+      else
+        scan_in[31] = 1'b0;
+      if (k == shift_cycles / 2) begin
+        line_target = $realtime + CYCLE_NS * (shift_cycles + 1 - k) - phase_of(phase) * LINE_PERIOD;
+        core_target = $realtime + CYCLE_NS * (shift_cycles + 1 - k) - phase_of(phase + 2) * CORE_PERIOD;
+      end
+      cycle_to_strobe();
+      if (k == 1 && unload_known)
+        expect_scan_out(unload_a, "at the second unload strobe");
+      if (k == shift_cycles)
+        expect_scan_out(bit_b, "after the load");
+      cycle_to_end();
+    end
+    for (int i = LINE_FREE; i < SIGNALS; i++)
+      expect_rises(i, shift_cycles, "the shift");
+    unload_known = 1'b1;
+    unload_a     = bit_a;
+    unload_b     = bit_b;
+
+    // cycle L+1
+    clear_counts();
+    scan_en_cycle(1'b0);
+
+    // cycle L+2
+    idle_cycle();
+
+    // cycle L+3, which also places the next scan_en rise
+    cycle_to_apply(cfg_capture);
+    line_target = $realtime + CYCLE_NS - phase_of(phase + 3) * LINE_PERIOD;
+    core_target = $realtime + CYCLE_NS - phase_of(phase + 5) * CORE_PERIOD;
+    cycle_to_strobe();
+    expect_scan_out(bit_b, "at the capture strobe");
+    cycle_to_end();
+
+    expect_pulses(LINE_FREE, bit_a, LINE_PERIOD, window);
+    expect_pulses(CORE_FREE, bit_b, CORE_PERIOD, window);
+    expect_rises(CFG_FREE, cfg_capture ? 1 : 0, window);
+    expect_gated(LINE_GATED, LINE_FREE, window);
+    expect_gated(CORE_PIPE, CORE_FREE, window);
+    expect_gated(CORE_EGRESS, CORE_FREE, window);
+    expect_gated(CFG_GATED, CFG_FREE, window);
+    $display("capture A=%0b B=%0b cfg %0b, scan_en fall at line %0.3f core %0.3f: line %0d/%0d core %0d/%0d/%0d cfg %0d/%0d",
+             bit_a, bit_b, cfg_capture, phase_of(phase), phase_of(phase + 2), rises[LINE_FREE], rises[LINE_GATED],
+             rises[CORE_FREE], rises[CORE_PIPE], rises[CORE_EGRESS], rises[CFG_FREE], rises[CFG_GATED]);
+  endtask
+
+  // ==========================================================================
+  // Functional clocks
+  // ==========================================================================
+
   // The window opens at an odd picosecond, where no clock has an edge.
   task automatic check_functional(string when);
     @(posedge clk_line);
@@ -312,56 +454,15 @@ module controller_tb;
              rises[CORE_FREE], rises[SOURCE_CORE], rises[CFG_FREE], rises[SOURCE_CFG]);
   endtask
 
-  // One pattern: load the two at-speed bits, then one capture. A tck_scan
-  // pulse in the middle of some captures shows that the cfg domain follows
-  // tck_scan there while the fast domains ignore it.
-  task automatic run_pattern(bit at_speed_line, bit at_speed_core, int reference, real fall_phase,
-                             real rise_phase, bit tck_in_capture);
-    string window;
-
-    window = $sformatf("the capture with A=%0b B=%0b, scan_en falling at %0.3f of %s", at_speed_line,
-                       at_speed_core, fall_phase, name_of(reference));
-
-    // shift
-    switch_scan_en(1'b1, reference, rise_phase);
-    clear_counts();
-    scan_in[31] = at_speed_core;
-    tck_pulse();
-    scan_in[31] = at_speed_line;
-    tck_pulse();
-    scan_in[31] = 1'b0;
-    for (int i = LINE_FREE; i < SIGNALS; i++)
-      expect_rises(i, 2, "a two-bit shift");
-    if (scan_out[31] !== at_speed_core)
-      fail($sformatf("scan_out[31] is %b after loading B=%0b", scan_out[31], at_speed_core));
-
-    // capture
-    #(TCK_LOW);
-    clear_counts();
-    switch_scan_en(1'b0, reference, fall_phase);
-    #(CAPTURE_NS / 2.0);
-    if (tck_in_capture)
-      tck_pulse();
-    #(CAPTURE_NS / 2.0);
-    expect_pulses(LINE_FREE, at_speed_line, LINE_PERIOD, window);
-    expect_pulses(CORE_FREE, at_speed_core, CORE_PERIOD, window);
-    expect_rises(CFG_FREE, tck_in_capture ? 1 : 0, window);
-    expect_gated(LINE_GATED, LINE_FREE, window);
-    expect_gated(CORE_PIPE, CORE_FREE, window);
-    expect_gated(CORE_EGRESS, CORE_FREE, window);
-    expect_gated(CFG_GATED, CFG_FREE, window);
-    $display("capture A=%0b B=%0b %-9s fall %0.3f rise %0.3f: line %0d/%0d core %0d/%0d/%0d cfg %0d/%0d",
-             at_speed_line, at_speed_core, name_of(reference), fall_phase, rise_phase,
-             rises[LINE_FREE], rises[LINE_GATED], rises[CORE_FREE], rises[CORE_PIPE], rises[CORE_EGRESS],
-             rises[CFG_FREE], rises[CFG_GATED]);
-  endtask
-
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     int captures;
+
+    if ($value$plusargs("shift_cycles=%d", shift_cycles))
+      $display("shift of %0d cycles", shift_cycles);
 
     // functional reset
     #(4.0 * CFG_PERIOD);
@@ -372,50 +473,67 @@ module controller_tb;
     watching = 1'b1;
     check_functional("in functional mode");
 
-    // test mode entry with tck_scan and clk_cfg low
+    // test mode entry: resets low, then test_mode high, one cycle each
+    @(posedge clk_cfg);
+    cycle_to_apply(1'b0);
     rst_line_n = 1'b0;
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
-    @(negedge clk_cfg);
-    #(CFG_PERIOD / 4.0);
+    cycle_to_strobe();
+    cycle_to_end();
+    cycle_to_apply(1'b0);
+    unwatched_cfg = 1'b1;
     test_mode = 1'b1;
-    #(4.0 * CFG_PERIOD);
+    cycle_to_strobe();
+    cycle_to_end();
+    unwatched_cfg = 1'b0;
 
-    // chain load
-    // A tester loads every chain before the first capture. Without it, the
-    // stitched netlist shifts the unknown values of never-written datapath
-    // flops into the gate enable registers, and a four-state simulation
-    // then shows unknown gated clocks after test mode.
-    switch_scan_en(1'b1, SOURCE_LINE, 0.5);
-    repeat (CHAIN_LOAD) tck_pulse();
-    #(TCK_LOW);
-    switch_scan_en(1'b0, SOURCE_CORE, 0.5);
-    #(CAPTURE_NS);
-
-    // at-speed bits 11, 10, 01, 00
+    // at-speed bits 11, 10, 01, 00, each at six scan_en phases
     captures = 0;
     for (int setting = 3; setting >= 0; setting--) begin
       for (int phase = 0; phase < PHASES; phase++) begin
-        run_pattern(setting[1], setting[0], (phase % 2) ? SOURCE_CORE : SOURCE_LINE, phase_of(phase),
-                    phase_of(phase + 3), phase % 3 == 1);
+        run_pattern(setting[1], setting[0], phase % 3 == 1, phase, (captures % 2) ? '1 : '0,
+                    $sformatf("capture %0d with A=%0b B=%0b", captures, setting[1], setting[0]));
         captures++;
       end
     end
 
-    // back to functional mode
-    switch_scan_en(1'b1, SOURCE_LINE, 0.5);
-    scan_in[31] = 1'b0;
-    tck_pulse();
-    tck_pulse();
-    #(TCK_LOW);
-    switch_scan_en(1'b0, SOURCE_CORE, 0.5);
-    #(CAPTURE_NS);
-    @(negedge clk_cfg);
-    #(CFG_PERIOD / 4.0);
+    // last unload, with zeros into chain 31 so that its scan_en fall gives
+    // no capture pulses
+    clear_counts();
+    scan_en_cycle(1'b1);
+    for (int k = 1; k <= shift_cycles; k++) begin
+      cycle_to_apply(1'b1);
+      scan_in = '0;
+      cycle_to_strobe();
+      if (k == 1)
+        expect_scan_out(unload_a, "at the second unload strobe");
+      cycle_to_end();
+    end
+    unload_a = 1'b0;
+    unload_b = 1'b0;
+    clear_counts();
+    scan_en_cycle(1'b0);
+    idle_cycle();
+    idle_cycle();
+    expect_pulses(LINE_FREE, 1'b0, LINE_PERIOD, "the scan_en fall after the last unload");
+    expect_pulses(CORE_FREE, 1'b0, CORE_PERIOD, "the scan_en fall after the last unload");
+
+    // test mode exit: test_mode low with the resets still low, resets
+    // released two cycles later
+    cycle_to_apply(1'b0);
+    unwatched_cfg = 1'b1;
     test_mode = 1'b0;
+    cycle_to_strobe();
+    cycle_to_end();
+    idle_cycle();
+    unwatched_cfg = 1'b0;
+    cycle_to_apply(1'b0);
     rst_line_n = 1'b1;
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
+    cycle_to_strobe();
+    cycle_to_end();
     #(2.0 * CFG_PERIOD);
     check_functional("after test mode");
 
@@ -423,7 +541,8 @@ module controller_tb;
       $display("CONTROLLER SIM FAIL: %0d errors in %0d captures", errors, captures);
       $fatal(1);
     end
-    $display("CONTROLLER SIM PASS: %0d captures, at-speed bits 11 10 01 00, %0d phases each", captures, PHASES);
+    $display("CONTROLLER SIM PASS: %0d captures of %0d shift cycles, at-speed bits 11 10 01 00, %0d phases each",
+             captures, shift_cycles, PHASES);
     $finish;
   end
 
