@@ -71,27 +71,36 @@ ci-floorplan:
 # ============================================================================
 
 # From a clean checkout to GDS through the ECO rounds, then the sign-off
-# command and the project's own scripts on the final database. Every step
-# runs even when an earlier one fails, and the target fails if any did. It
-# takes hours and is not part of CI.
+# command, the ECO's own timing report and the project's scripts side by
+# side on the final database, and last the hand-off SDC check, which reads
+# the sign-off run's timing. Every step runs even when an earlier one fails,
+# and the target fails if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
 FINAL_NETLIST  := $(SIGNED_RESULTS)/6_final.v
+SIGNED_SCRIPTS := check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
+                  idle-power slvt-share utilization handoff layout-units
 
-.PHONY: signoff signoff-flow signoff-run signoff-scripts
+.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check
 
 signoff:
+	mkdir -p build
 	status=0; \
-	$(MAKE) signoff-flow    || status=1; \
-	$(MAKE) signoff-run     || status=1; \
+	$(MAKE) signoff-flow || status=1; \
+	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) eco-report FLOW_VARIANT=$(FLOW_VARIANT) > build/eco_report.log 2>&1 & report=$$!; \
 	$(MAKE) signoff-scripts || status=1; \
+	wait $$run || status=1; \
+	wait $$report || status=1; \
+	cat build/eco_report.log build/signoff_run.log; \
+	$(MAKE) signoff-handoff-check || status=1; \
 	exit $$status
 
 signoff-flow: FLOW_THREADS := 8
 signoff-flow:
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) finish
-	$(MAKE) eco FLOW_VARIANT=$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS)
+	$(MAKE) eco-rounds eco-route eco-finish FLOW_VARIANT=$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS)
 
 signoff-run:
 	rm -rf $(SIGNOFF_OUT)/full
@@ -99,11 +108,13 @@ signoff-run:
 
 signoff-scripts:
 	status=0; \
-	for target in check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
-	              idle-power slvt-share utilization handoff handoff-sdc-check layout-units; do \
+	for target in $(SIGNED_SCRIPTS); do \
 	  echo "==== $$target"; \
 	  $(MAKE) $$target FLOW_VARIANT=$(SIGNED_VARIANT) CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) \
 	    SCAN_NETLIST=$(FINAL_ODB) SIM_NETLIST=$(FINAL_NETLIST) FIGURES_ODB=$(FINAL_ODB) \
 	    || { echo "FAIL: $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+signoff-handoff-check:
+	$(MAKE) handoff-sdc-check FLOW_VARIANT=$(SIGNED_VARIANT)
