@@ -24,11 +24,11 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
 
 # One round a mode, each on the database of the round before. Any change
 # sends the block through global and detailed routing again in the flow's
-# own steps, which then write the final database, netlist, SPEF and GDS. The
-# report rounds time every mode on the final database.
+# own steps, which then write the final database, netlist, SPEF and GDS.
+# eco-report times every mode on the final database.
 .PHONY: eco eco-rounds eco-route eco-finish eco-report
 
-eco: eco-rounds eco-route eco-finish eco-report
+eco: eco-rounds eco-route eco-finish
 
 eco-rounds:
 	test -s $(FLOW_RESULTS)/5_route.odb
