@@ -104,7 +104,7 @@ signoff-flow:
 
 signoff-run:
 	rm -rf $(SIGNOFF_OUT)/full
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNED_VARIANT) -j 8 --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNED_VARIANT) -j 8 --record --out $(SIGNOFF_OUT)/full
 
 signoff-scripts:
 	status=0; \
