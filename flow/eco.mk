@@ -12,8 +12,10 @@ ECO_LOGS        := $(FLOW_WORK)/logs/asap7/rfa/$(ECO_VARIANT)
 ECO_MODES       := func shift capture
 ECO_HOLD_MARGIN ?= 5
 
-# Files that later steps and sign-off read from a variant's results
-ECO_CARRIED     := 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc scan_chains.txt
+# Files that later steps, sign-off and the utilization report read from a
+# variant's results
+ECO_CARRIED     := 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc scan_chains.txt \
+                   2_floorplan.odb 3_place.odb 4_cts.odb
 
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
           RFA_ROOT=$(CURDIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
