@@ -93,3 +93,21 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing; 71 (M7.W.2) in the GDS
      - 8,567 um2 cells, 54.15% of the core
+   * - 009
+     - `009 ECO rounds on the routed block <009_eco_rounds_trial.rst>`_
+     - ECO repair rounds on run 008's database; incremental detailed route stopped
+     - +40.2 (ECO session, func, SS)
+     - 0
+     - -85.0 (shift, SS, before the round)
+     - not run
+     - 877,577 in the first pass of the incremental route (stopped)
+     - 911 cells added or resized in three rounds
+   * - 010
+     - `010 Closure build through the ECO stage <010_closure_signoff.rst>`_
+     - GDS through the ECO round and the whole sign-off run
+     - +25.5 (sign-off, func and capture, SS)
+     - 0
+     - +6.2 (FF, every mode); +30.1 (SS)
+     - 0
+     - 0 in routing and in the GDS; slew 60 pins (ECO route)
+     - 8,862 um2 cells, 55.61% of the core

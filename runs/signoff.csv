@@ -1,20 +1,24 @@
 name,figure,value
 rfa,bench_client_gbps,442.6
+rfa,bench_drop_400_end_ns,8433.9
+rfa,bench_drop_400_start_ns,7433.9
+rfa,bench_drop_quad_end_ns,11461
+rfa,bench_drop_quad_start_ns,10461
 rfa,bench_idle_end_ns,5471.4
 rfa,bench_idle_start_ns,3371.4
 rfa,bench_latency_cycles,19.38
 rfa,bench_load_end_ns,3074.4
 rfa,bench_load_start_ns,874.4
-rfa,cell_area_um2,8567.35
+rfa,cell_area_um2,8862.02
 rfa,core_area_um2,20185.3
 rfa,die_area_um2,22119.6
 rfa,excepted_endpoints,4150
 rfa,exceptions,82
-rfa,hold_slack_ns,-0.084725
+rfa,hold_slack_ns,0.006159
 rfa,max_delays_ns,20.064
 rfa,period_ns,1
-rfa,power_mw,101.402
-rfa,setup_slack_ns,0.039863
+rfa,power_mw,102.102
+rfa,setup_slack_ns,0.025491
 rfa,synth_cells,55525
 rfa,timed_endpoints,65812
-rfa,wire_length_um,465202
+rfa,wire_length_um,475795
