@@ -156,9 +156,9 @@ Liberty of its corner, ``rfa.v`` and ``rfa.spef``, and sets its worst setup and 
 the sign-off run. It also enables recovery, removal and clock gating checks, as sign-off does. Because a
 wrong port delay can hide behind the worst slack, it also compares the worst setup and hold slack at every
 endpoint, about 21,900 of each. It fails if an SDC does not load, names an object that is not in the
-netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on the database of run 008
-gave the figures in the following table, in ps, and no endpoint differed by 0.05 ps or more. The worst paths
-of the table pass no SRAM.
+netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on the final database of run
+010 gave the figures in the following table, in ps, and no endpoint differed by more than the check's 0.5 ps. The
+worst paths of the table pass no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -171,61 +171,58 @@ of the table pass no SRAM.
      - Hold, sign-off
    * - func
      - SS
-     - 39.9
-     - 39.9
-     - 24.3
-     - 24.3
+     - 25.5
+     - 25.5
+     - 30.1
+     - 30.1
    * - func
      - TT
-     - 148.9
-     - 148.8
-     - 10.0
-     - 10.0
+     - 145.1
+     - 145.1
+     - 15.2
+     - 15.2
    * - func
      - FF
-     - 210.1
-     - 210.1
-     - -3.3
-     - -3.3
+     - 208.0
+     - 208.0
+     - 6.2
+     - 6.2
    * - shift
      - SS
-     - 491.6
-     - 491.6
-     - -84.8
-     - -84.7
+     - 515.2
+     - 515.2
+     - 30.1
+     - 30.1
    * - shift
      - TT
-     - 626.6
-     - 626.6
-     - -75.1
-     - -75.0
+     - 644.0
+     - 644.0
+     - 15.2
+     - 15.2
    * - shift
      - FF
-     - 702.7
-     - 702.7
-     - -72.7
-     - -72.7
+     - 716.2
+     - 716.2
+     - 6.2
+     - 6.2
    * - capture
      - SS
-     - 39.9
-     - 39.9
-     - -25.0
-     - -25.0
+     - 25.5
+     - 25.5
+     - 30.1
+     - 30.1
    * - capture
      - TT
-     - 148.9
-     - 148.8
-     - -26.1
-     - -26.1
+     - 145.1
+     - 145.1
+     - 15.2
+     - 15.2
    * - capture
      - FF
-     - 210.1
-     - 210.1
-     - -29.0
-     - -29.0
-
-The negative hold figures are the open sign-off misses of run 008 and belong to that database, not to the
-constraints.
+     - 208.0
+     - 208.0
+     - 6.2
+     - 6.2
 
 6 Controller programming note
 =============================
@@ -287,7 +284,7 @@ of test mode.
 
 Chains 0 to 30 are stitched by the flow by location, each within one domain and at most 450 flops long. Chain
 c runs from ``scan_in[c]`` to ``scan_out[c]``. Each flop passes its inverted output to the next, so a chain of
-odd length inverts the shifted data. The chains of run 008 are given in the following table. A new build can
+odd length inverts the shifted data. The chains of runs 008 and 010, which are the same, are given in the following table. A new build can
 change them, and the list that the flow writes with it (``scan_chains.txt``) is the reference.
 
 .. list-table::
@@ -365,7 +362,7 @@ change them, and the list that the flow writes with it (``scan_chains.txt``) is 
      - no
      - ``scan_in[31]``, ``scan_out[31]``
 
-The longest chain sets the shift length L, which is 360 in run 008. A chain of n flops ignores the first L - n
+The longest chain sets the shift length L, which is 360 in runs 008 and 010. A chain of n flops ignores the first L - n
 bits of each load, and the first n bits of each unload carry its captured contents.
 
 6.3 Controller chain
@@ -420,7 +417,7 @@ allow, and strobes the outputs at 8 ns, after they have settled 4.0 ns before th
 6.5 Pattern sequence
 --------------------
 
-A pattern runs in L + 4 cycles, 364 cycles or 3.64 us in run 008. Its shift also unloads the pattern before it,
+A pattern runs in L + 4 cycles, 364 cycles or 3.64 us in runs 008 and 010. Its shift also unloads the pattern before it,
 as given in the following table, where the cycles are counted from the rise of ``scan_en``.
 
 .. list-table::
@@ -540,6 +537,6 @@ clock is lengthened in the middle of the shift and in cycle L + 3, where no cont
 domain clock against an edge of its source, the pulse counts in each shift and capture, the pulse spacing and
 width, the quiet of every domain clock within 2 ns of each ``scan_en`` change, and the bits of chain 31 at the
 strobes, and it checks functional clocking before and after test mode. The data on chains 0 to 30 is all
-zeros or all ones, and the functional inputs are held at 0. The run on the RTL and on the final netlist of
-run 008 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
+zeros or all ones, and the functional inputs are held at 0. The runs on the RTL and on the final netlists of
+runs 008 and 010 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
 test mode, or any value of the captured data.

@@ -184,6 +184,9 @@ the ECO now carries the earlier stages' databases, and the report then gave 48.0
 .. image:: img/010_final.png
    :width: 600
 
+.. image:: img/010_units.png
+   :width: 700
+
 What was not run
 ================
 
