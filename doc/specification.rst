@@ -846,7 +846,7 @@ power ring, which starts 0.8 um from the core and takes two 0.8 um rings with 0.
 all.
 
 Scan flops, tap cells, buffers and the clock tree add area after synthesis. The utilization of cells, taps
-and macros over the core at each stage of run 008 is given in the following table, as ``make utilization``
+and macros over the core at each stage of run 010 is given in the following table, as ``make utilization``
 measured it.
 
 .. list-table::
@@ -862,14 +862,14 @@ measured it.
      - 8,235.7
      - 52.51%
    * - placement
-     - 8,122.9
-     - 51.95%
+     - 8,130.4
+     - 51.98%
    * - clock tree
-     - 8,543.9
-     - 54.03%
+     - 8,818.6
+     - 55.39%
    * - routed and final
-     - 8,567.4
-     - 54.15%
+     - 8,862.0
+     - 55.61%
 
 13.2 Macros and logic
 ---------------------
@@ -938,8 +938,8 @@ or LVT (under 2% of the cells, far inside the limit of 25% SLVT), and the trunks
 rule. A trial clock tree on the first placed design checks the budget before the outline is fixed.
 
 In run 008 the three cells took about 89 ps at the slow corner with the late derate, on the path from
-``clk_core`` through the egress root gate. The insertion and skew that ``make clock-report`` measured on its
-final database with extracted parasitics are given in the following table.
+``clk_core`` through the egress root gate. The insertion and skew that ``make clock-report`` measured on the
+final database of run 010 with extracted parasitics are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -951,24 +951,24 @@ final database with extracted parasitics are given in the following table.
      - Insertion margin (ps)
    * - ``clk_line``
      - slow
-     - 263.2
-     - 44.8
-     - 86.8
+     - 262.5
+     - 34.3
+     - 87.5
    * - ``clk_line``
      - fast
-     - 171.6
-     - 29.7
-     - 178.4
+     - 172.3
+     - 25.9
+     - 177.7
    * - ``clk_core``
      - slow
-     - 281.0
-     - 45.5
-     - 69.0
+     - 289.1
+     - 55.2
+     - 60.9
    * - ``clk_core``
      - fast
-     - 184.1
-     - 34.8
-     - 165.9
+     - 191.4
+     - 38.8
+     - 158.6
 
 The skew of 80 ps allows 40 ps either side of the mean clock arrival, from which the port budgets count. The
 port paths then have the budgets in the following table at the earliest or latest register.
