@@ -10,11 +10,16 @@ route, listed in ``signoff/pending`` with its best figure and cause.
 Verdict
 =======
 
-``signoff run signoff/rfa.toml -D variant=base_eco -j 6 --release`` gave the following verdict.
+``signoff run signoff/rfa.toml -D variant=base_eco -j 6 --release`` gave the following verdict. The
+release bars allow no open item, so the listed slew miss fails the release. The ``record`` check, which
+the sign-off run of ``make signoff`` wrote, passes here.
 
 .. code-block:: text
 
-   RELEASE_VERDICT
+   FAIL  electrical   10 of 19 items passed, 463 s
+         fail slew/func/SS: 60 pins over; worst u_aligner.gen_bit_slice[0].word_pair[127]$_DFF_P_/SE 0.5629 ns (at most 0.32) [open: ...]
+   PASS  slack        63 of 63 items passed, 465 s
+   SIGNOFF FAIL rfa (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Targets
 =======
