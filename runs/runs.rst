@@ -5,8 +5,8 @@ RFA Run Table
 Every implementation run that decided something is listed below, with its record. Timing is the slow corner
 (SS, 0.63 V, 100 C) with the SDC's 5% derates and uncertainty. Hold, overflow and DRC are given once a run
 reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
-``signoff.csv``, which ``signoff run --record`` writes, and the RTL freeze is recorded in
-`RTL freeze <rtl_freeze.rst>`_.
+``signoff.csv``, which ``signoff run --record`` writes. The RTL freeze is recorded in
+`RTL freeze <rtl_freeze.rst>`_ and the release in `Release 1.0 <release_1.0.rst>`_.
 
 .. list-table::
    :header-rows: 1

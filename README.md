@@ -15,7 +15,8 @@ SIGNOFF FAIL with 27 checks passing and one failing: slew on 60 pins of mostly o
 net (worst 562.9 ps against 320 ps), which the ECO round's full re-route made. Setup and hold close in
 every mode at every corner, and DRC, LVS, IR, clocks, gatesim and every project script pass. The miss
 stands in `signoff/pending` with its best figure (11 pins at 324.4 ps, on the flow's own route) and its
-cause. The RTL is frozen (`runs/rtl_freeze.rst`).
+cause. Release 1.0 (`runs/release_1.0.rst`) goes out from that database with the same verdict, and its
+hand-off views are written by `make handoff`. The RTL is frozen (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
