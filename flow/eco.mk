@@ -15,7 +15,7 @@ ECO_HOLD_MARGIN ?= 5
 # Files that later steps, sign-off and the utilization report read from a
 # variant's results
 ECO_CARRIED     := 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc scan_chains.txt \
-                   2_floorplan.odb 3_place.odb 4_cts.odb
+                   2_floorplan.odb 3_place.odb 4_cts.odb 4_cts.sdc
 
 ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
           RFA_ROOT=$(CURDIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -25,8 +25,12 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.
 # ============================================================================
 
 # One round a mode, each on the database of the round before. Any change
-# sends the block through global and detailed routing again in the flow's
-# own steps, which then write the final database, netlist, SPEF and GDS.
+# sends the block, its wires removed, through the flow's own global-route
+# step (with its repair on the new routes) and detailed routing, which then
+# write the final database, netlist, SPEF and GDS. That step reads
+# 4_cts.odb and 4_cts.sdc of the variant: the unrouted ECO database stands
+# there while it runs, and the flow's tree database is put back after it,
+# so that the utilization report shows the tree stage as built.
 # eco-report times every mode on the final database.
 .PHONY: eco eco-rounds eco-route eco-finish eco-report
 
@@ -51,11 +55,17 @@ eco-route:
 	done; \
 	echo "ECO rounds changed $$changed cells"; \
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-	  ECO_INPUT=$(ECO_RESULTS)/eco_$(lastword $(ECO_MODES)).odb ECO_CHANGED=$$changed || exit 1; \
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
-	if [ $$changed -gt 0 ]; then \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route || exit 1; \
-	fi
+	  ECO_INPUT=$(ECO_RESULTS)/eco_$(lastword $(ECO_MODES)).odb ECO_CHANGED=$$changed \
+	  ECO_OUTPUT=$(ECO_RESULTS)/eco_unrouted.odb || exit 1; \
+	if [ $$changed -eq 0 ]; then \
+	  cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc; \
+	  exit 0; \
+	fi; \
+	cp $(ECO_RESULTS)/eco_unrouted.odb $(ECO_RESULTS)/4_cts.odb; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_1_grt; status=$$?; \
+	cp $(FLOW_RESULTS)/4_cts.odb $(ECO_RESULTS)/4_cts.odb; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
