@@ -111,3 +111,12 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing and in the GDS; slew 60 pins (ECO route)
      - 8,862 um2 cells, 55.61% of the core
+   * - 011
+     - `011 ECO route through the flow's global route <011_eco_route_repair.rst>`_
+     - ECO route and the whole sign-off run, on run 010's rounds
+     - +8.2 (sign-off, func and capture, SS)
+     - 0
+     - +9.7 (FF); +32.9 (SS)
+     - 0
+     - 0 in routing and in the GDS; slew 0 pins (worst 304.8 ps)
+     - 8,874 um2 cells
