@@ -157,7 +157,7 @@ the sign-off run. It also enables recovery, removal and clock gating checks, as 
 wrong port delay can hide behind the worst slack, it also compares the worst setup and hold slack at every
 endpoint, about 21,900 of each. It fails if an SDC does not load, names an object that is not in the
 netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on the final database of run
-010 gave the figures in the following table, in ps, and no endpoint differed by more than the check's 0.5 ps. The
+012 gave the figures in the following table, in ps, and no endpoint differed by more than the check's 0.5 ps. The
 worst paths of the table pass no SRAM.
 
 .. list-table::
@@ -171,58 +171,58 @@ worst paths of the table pass no SRAM.
      - Hold, sign-off
    * - func
      - SS
-     - 25.5
-     - 25.5
-     - 30.1
-     - 30.1
+     - 8.2
+     - 8.2
+     - 32.9
+     - 32.9
    * - func
      - TT
-     - 145.1
-     - 145.1
-     - 15.2
-     - 15.2
+     - 123.6
+     - 123.6
+     - 20.0
+     - 20.0
    * - func
      - FF
-     - 208.0
-     - 208.0
-     - 6.2
-     - 6.2
+     - 185.8
+     - 185.8
+     - 9.7
+     - 9.7
    * - shift
      - SS
-     - 515.2
-     - 515.2
-     - 30.1
-     - 30.1
+     - 513.7
+     - 513.7
+     - 32.9
+     - 32.9
    * - shift
      - TT
-     - 644.0
-     - 644.0
-     - 15.2
-     - 15.2
+     - 643.1
+     - 643.1
+     - 20.0
+     - 20.0
    * - shift
      - FF
-     - 716.2
-     - 716.2
-     - 6.2
-     - 6.2
+     - 715.5
+     - 715.5
+     - 9.7
+     - 9.7
    * - capture
      - SS
-     - 25.5
-     - 25.5
-     - 30.1
-     - 30.1
+     - 8.2
+     - 8.2
+     - 32.9
+     - 32.9
    * - capture
      - TT
-     - 145.1
-     - 145.1
-     - 15.2
-     - 15.2
+     - 123.6
+     - 123.6
+     - 20.0
+     - 20.0
    * - capture
      - FF
-     - 208.0
-     - 208.0
-     - 6.2
-     - 6.2
+     - 185.8
+     - 185.8
+     - 9.7
+     - 9.7
 
 6 Controller programming note
 =============================
@@ -284,7 +284,7 @@ of test mode.
 
 Chains 0 to 30 are stitched by the flow by location, each within one domain and at most 450 flops long. Chain
 c runs from ``scan_in[c]`` to ``scan_out[c]``. Each flop passes its inverted output to the next, so a chain of
-odd length inverts the shifted data. The chains of runs 008 and 010, which are the same, are given in the following table. A new build can
+odd length inverts the shifted data. The chains of runs 008, 010 and 012, which are the same, are given in the following table. A new build can
 change them, and the list that the flow writes with it (``scan_chains.txt``) is the reference.
 
 .. list-table::
@@ -362,7 +362,7 @@ change them, and the list that the flow writes with it (``scan_chains.txt``) is 
      - no
      - ``scan_in[31]``, ``scan_out[31]``
 
-The longest chain sets the shift length L, which is 360 in runs 008 and 010. A chain of n flops ignores the first L - n
+The longest chain sets the shift length L, which is 360 in runs 008, 010 and 012. A chain of n flops ignores the first L - n
 bits of each load, and the first n bits of each unload carry its captured contents.
 
 6.3 Controller chain
@@ -417,7 +417,7 @@ allow, and strobes the outputs at 8 ns, after they have settled 4.0 ns before th
 6.5 Pattern sequence
 --------------------
 
-A pattern runs in L + 4 cycles, 364 cycles or 3.64 us in runs 008 and 010. Its shift also unloads the pattern before it,
+A pattern runs in L + 4 cycles, 364 cycles or 3.64 us in runs 008, 010 and 012. Its shift also unloads the pattern before it,
 as given in the following table, where the cycles are counted from the rise of ``scan_en``.
 
 .. list-table::
@@ -538,5 +538,5 @@ domain clock against an edge of its source, the pulse counts in each shift and c
 width, the quiet of every domain clock within 2 ns of each ``scan_en`` change, and the bits of chain 31 at the
 strobes, and it checks functional clocking before and after test mode. The data on chains 0 to 30 is all
 zeros or all ones, and the functional inputs are held at 0. The runs on the RTL and on the final netlists of
-runs 008 and 010 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
+runs 008, 010 and 012 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
 test mode, or any value of the captured data.

@@ -846,7 +846,7 @@ power ring, which starts 0.8 um from the core and takes two 0.8 um rings with 0.
 all.
 
 Scan flops, tap cells, buffers and the clock tree add area after synthesis. The utilization of cells, taps
-and macros over the core at each stage of run 010 is given in the following table, as ``make utilization``
+and macros over the core at each stage of run 012 is given in the following table, as ``make utilization``
 measured it.
 
 .. list-table::
@@ -868,8 +868,8 @@ measured it.
      - 8,818.6
      - 55.39%
    * - routed and final
-     - 8,862.0
-     - 55.61%
+     - 8,874.4
+     - 55.67%
 
 13.2 Macros and logic
 ---------------------
@@ -939,7 +939,7 @@ rule. A trial clock tree on the first placed design checks the budget before the
 
 In run 008 the three cells took about 89 ps at the slow corner with the late derate, on the path from
 ``clk_core`` through the egress root gate. The insertion and skew that ``make clock-report`` measured on the
-final database of run 010 with extracted parasitics are given in the following table.
+final database of run 012 with extracted parasitics are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -951,24 +951,24 @@ final database of run 010 with extracted parasitics are given in the following t
      - Insertion margin (ps)
    * - ``clk_line``
      - slow
-     - 262.5
-     - 34.3
-     - 87.5
+     - 263.1
+     - 35.3
+     - 86.9
    * - ``clk_line``
      - fast
-     - 172.3
-     - 25.9
-     - 177.7
+     - 173.2
+     - 27.3
+     - 176.8
    * - ``clk_core``
      - slow
-     - 289.1
+     - 288.3
      - 55.2
-     - 60.9
+     - 61.7
    * - ``clk_core``
      - fast
-     - 191.4
-     - 38.8
-     - 158.6
+     - 190.3
+     - 37.8
+     - 159.7
 
 The skew of 80 ps allows 40 ps either side of the mean clock arrival, from which the port budgets count. The
 port paths then have the budgets in the following table at the earliest or latest register.

@@ -6,7 +6,8 @@ Every implementation run that decided something is listed below, with its record
 (SS, 0.63 V, 100 C) with the SDC's 5% derates and uncertainty. Hold, overflow and DRC are given once a run
 reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
 ``signoff.csv``, which ``signoff run --record`` writes. The RTL freeze is recorded in
-`RTL freeze <rtl_freeze.rst>`_ and the release in `Release 1.0 <release_1.0.rst>`_.
+`RTL freeze <rtl_freeze.rst>`_ and the releases in `Release 1.0 <release_1.0.rst>`_ and
+`Release 1.1 <release_1.1.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +121,12 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing and in the GDS; slew 0 pins (worst 304.8 ps)
      - 8,874 um2 cells
+   * - 012
+     - `012 Closure build, SIGNOFF PASS <012_closure_signoff_pass.rst>`_
+     - GDS through the ECO round and the whole sign-off run (SIGNOFF PASS)
+     - +8.2 (sign-off, func and capture, SS)
+     - 0
+     - +9.7 (FF, every mode); +32.9 (SS)
+     - 0
+     - 0 in routing and in the GDS
+     - 8,874 um2 cells, 55.67% of the core

@@ -9,16 +9,16 @@ rfa,bench_idle_start_ns,3371.4
 rfa,bench_latency_cycles,19.38
 rfa,bench_load_end_ns,3074.4
 rfa,bench_load_start_ns,874.4
-rfa,cell_area_um2,8862.02
+rfa,cell_area_um2,8874.41
 rfa,core_area_um2,20185.3
 rfa,die_area_um2,22119.6
 rfa,excepted_endpoints,4150
 rfa,exceptions,82
-rfa,hold_slack_ns,0.006159
+rfa,hold_slack_ns,0.009684
 rfa,max_delays_ns,20.064
 rfa,period_ns,1
-rfa,power_mw,102.102
-rfa,setup_slack_ns,0.025491
+rfa,power_mw,102.137
+rfa,setup_slack_ns,0.008179
 rfa,synth_cells,55525
 rfa,timed_endpoints,65812
-rfa,wire_length_um,475795
+rfa,wire_length_um,476098
