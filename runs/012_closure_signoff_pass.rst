@@ -34,7 +34,7 @@ The following table gives the time of each part of the build.
    * - global route, detailed route (flow)
      - 12 min, 70 min (3.5 min of it held)
    * - finishing, ECO rounds, ECO route preparation
-     - 7 min, 6 min, 1 min
+     - 6 min, 7 min, under 1 min
    * - global route, detailed route (ECO)
      - 9 min, 64 min
    * - finishing, then sign-off beside the scripts
