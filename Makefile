@@ -10,6 +10,7 @@ include scripts/checks.mk
 include scripts/figures.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco1.mk
 
 SIGNOFF_CONFIG := signoff/rfa.toml
 SIGNOFF_OUT    := build/signoff

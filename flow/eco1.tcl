@@ -1,0 +1,326 @@
+# ----------------------------------------------------------------------------
+# eco1.tcl
+# Patched cones copied into the released database
+# ----------------------------------------------------------------------------
+
+# Run through the flow's `make run` in the ECO's variant, whose results hold
+# eco1_start.odb and eco1_start.sdc, the released final database and its
+# constraints. ECO_CONES is the file of flow/eco1_cones.tcl. The script
+# writes 5_route.odb and, in ECO_REPORT, the names of the cells it removed
+# and added and the nets it routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco1_start.odb eco1_start.sdc
+source $::env(ECO_CONES)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc is_boundary {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|TAPCELL|FILLER)} [$master getName]]
+}
+
+# The database keeps the netlist's bus brackets escaped.
+proc find_inst {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name in the released database"
+  }
+  return $inst
+}
+
+# Places and wires of the released database, for the checks at the end
+set start_places [dict create]
+set start_wires  [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    dict set start_wires [$net getName] [$wire length]
+  }
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ============================================================================
+# Nets of the cones
+# ============================================================================
+
+# A leaf is a register, macro or clock-gate output or an input port, found
+# in the released database by its instance or port name. Every other net of
+# a cone is new.
+set nets [dict create]
+foreach leaf $eco_leaves {
+  lassign $leaf net_name source
+  if {[lindex $source 0] eq "port"} {
+    set net [[$block findBTerm [lindex $source 1]] getNet]
+  } else {
+    set net [[[find_inst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "ECO: leaf $source has no net"
+  }
+  dict set nets $net_name $net
+}
+
+foreach cell $eco_cells {
+  foreach {pin net_name} [lindex $cell 2] {
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block "eco1_net[string trim $net_name _]"]
+    }
+  }
+}
+
+# ============================================================================
+# Cells of the cones
+# ============================================================================
+
+set added {}
+foreach cell $eco_cells {
+  lassign $cell cell_name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master "eco1_cell[string trim $cell_name _]"]
+  foreach {pin net_name} $connections {
+    [$inst findITerm $pin] connect [dict get $nets $net_name]
+  }
+  lappend added $inst
+}
+
+# Each changed register leaves its old cone for the new one.
+set touched_nets {}
+foreach target $eco_targets {
+  lassign $target register_name pin net_name
+  set iterm [[find_inst $register_name] findITerm $pin]
+  lappend touched_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [dict get $nets $net_name]
+}
+
+global_connect
+
+# ============================================================================
+# Dead gates
+# ============================================================================
+
+# A gate whose outputs drive nothing is removed, and its inputs are looked
+# at in turn. Registers, macros, taps and clock gates stay. Nets are held
+# by name, since a removed net's handle is no longer valid.
+set removed   {}
+set dead_nets $touched_nets
+while {[llength $dead_nets] > 0} {
+  set net       [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+
+  set driver ""
+  set loads  0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    continue
+  }
+
+  set inst [$driver getInst]
+  if {[is_boundary [$inst getMaster]]} {
+    continue
+  }
+  set live 0
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {[$iterm isOutputSignal] && $other ne "NULL" && [$other getName] ne [$net getName]} {
+      incr live
+    }
+  }
+  if {$live > 0} {
+    continue
+  }
+
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+      lappend dead_nets [$input getName]
+      lappend touched_nets [$input getName]
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Each new cell starts at the mean of the pins it connects, its released
+# neighbours fixed and its new ones moving, and is then legalized with
+# every released cell locked in place.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set places [dict create]
+foreach inst $added {
+  dict set places [$inst getName] {}
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $added {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $places [$neighbour getName]]} {
+          set point [dict get $places [$neighbour getName]]
+        } else {
+          set point [pin_center $other]
+        }
+        if {[llength $point] == 2} {
+          lappend points $point
+        }
+      }
+    }
+    if {[llength $points] > 0} {
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+}
+foreach inst $added {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    puts "ECO: released cell $name moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "ECO: $moved released cells moved"
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Only nets with a new, moved or removed pin lose their wires; the global
+# router finds them itself from the same changes.
+set changed [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach name $touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $added] cells added, [llength $removed] removed, [dict size $changed] nets to route"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                         VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer dbProcessNode -db_process_node} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set rerouted {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] != [$wire length]} {
+    lappend rerouted $name
+  }
+}
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "# Generated by flow/eco1.tcl"
+foreach name $removed {
+  puts $report "removed $name"
+}
+foreach inst $added {
+  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name $rerouted {
+  puts $report "rerouted $name"
+}
+close $report
+puts "ECO: [llength $added] cells added, [llength $removed] removed, [llength $rerouted] nets with new wires"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
