@@ -239,6 +239,11 @@ constrained by ``set_max_delay -ignore_clock_latency`` of the smaller period tog
      - each domain
      - ``rfa_reset_sync``, asserted asynchronously and released on the second edge
 
+The Gray write pointer steps on the ``clk_line`` edge that writes a row's last column and its tags (section
+4.1). The SRAM read and the tag registers take that row no sooner than the third ``clk_core`` edge after the
+edge at which the first synchronizer stage takes the new pointer, so the data and tags have settled for more
+than three core cycles against the 1.0 ns bound of the crossing.
+
 3 Lane ingress and boundary tracker
 ===================================
 
@@ -278,7 +283,11 @@ Buffer c is an ``rfa_sram_128x64`` wrapper around one ``fakeregfile_128x64``. It
 row at address (row pointer mod 128), is written on ``clk_line_gated`` and is read on ``clk_core_pipe``. The
 8-bit write pointer counts completed rows and advances on the edge that writes the last column of a row. It
 crosses to the core in Gray code through a two-stage synchronizer, and the read pointer crosses back the same
-way. A 128-entry tag store on ``clk_line`` holds a first-row flag (row 0 of a frame) and a gap flag (first
+way. The Gray copy of the write pointer, on the free line branch, is loaded with the Gray code of the
+pointer's next value, so it steps on the same edge as the pointer, the last column's write and the row's tags.
+Its next value is 0 during a flush, and it holds while the line's own flush request waits for the core to stop
+(section 10.2). Release 1.1 loaded the Gray copy from the pointer itself, one line cycle later. ECO 1 removed
+that stage to meet the latency limit (section 12.2). A 128-entry tag store on ``clk_line`` holds a first-row flag (row 0 of a frame) and a gap flag (first
 row written after a gap) for each row. The core reads a row and its tags only after the synchronized pointer
 shows the row complete.
 
@@ -639,34 +648,47 @@ last bit transfers, less the time of the ``clk_line`` edge that captured its fir
 the gearbox or in client staging while the line is down leaves when the line returns and is not counted.
 
 The latency of a word is a fixed time through the registers of the pipeline plus a wait for the later line
-words that its client word needs. The fixed time is given in the following table, counted from the RTL.
+words that its client word needs. The fixed time is given in the following table, counted from the RTL, for
+release 1.1 and for ECO 1, which loads the Gray copy of the write pointer on the edge that writes the row
+(section 4.1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Step
-     - Core cycles
+     - Release 1.1
+     - ECO 1
    * - Capture, count, crossbar select and write registers, and the SRAM write edge (4 line cycles)
+     - 4.26
      - 4.26
    * - Gray copy of the write pointer (1 line cycle)
      - 1.06
+     - none
    * - First synchronizer stage, at its worst phase just after the Gray copy changes
+     - 1.00
      - 1.00
    * - Second synchronizer stage
      - 1
+     - 1
    * - Read issue and SRAM read
+     - 2
      - 2
    * - Aligner word select and bit shift
      - 2
+     - 2
    * - Gearbox keep mask and pack
+     - 2
      - 2
    * - Egress register
      - 1
+     - 1
    * - Transfer on the next ``clk_core`` edge
+     - 1
      - 1
    * - **Fixed time**
      - **15.32**
+     - **14.26**
 
 The aligner forms aligned row r only when line row r+1 arrives, so a client word is released by the line row
 after the aligned row that holds its last payload word. The wait runs from the capture of the word to the
