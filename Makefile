@@ -11,6 +11,7 @@ include scripts/figures.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco1.mk
+include scripts/latency.mk
 
 SIGNOFF_CONFIG := signoff/rfa.toml
 SIGNOFF_OUT    := build/signoff
@@ -43,15 +44,18 @@ CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: ci ci-flow ci-early ci-floorplan
 
-# The testbench checks and the flow share nothing, so they run side by side.
+# The testbench checks, the ECO's bench and the flow share nothing, so they
+# run side by side.
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
+	$(MAKE) eco1-bench > build/ci_eco1_bench.log 2>&1 & eco=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
-	cat build/ci_mutants.log; \
-	test $$flow_status -eq 0 && test $$function_status -eq 0
-	$(MAKE) ci-early ci-floorplan
+	wait $$eco; eco_status=$$?; \
+	cat build/ci_mutants.log build/ci_eco1_bench.log; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
+	$(MAKE) ci-early ci-floorplan latency-bound-check
 
 # CI pins its own thread counts, so that its runs repeat.
 ci-flow: FLOW_THREADS := 8
@@ -71,31 +75,42 @@ ci-floorplan:
 # Sign-off
 # ============================================================================
 
-# From a clean checkout to GDS through the ECO rounds, then the sign-off
-# command, the ECO's own timing report and the project's scripts side by
-# side on the final database, and last the hand-off SDC check, which reads
-# the sign-off run's timing. Every step runs even when an earlier one fails,
-# and the target fails if any did. It takes hours and is not part of CI.
+# From a clean checkout to GDS through the ECO rounds, which is release
+# 1.1, then ECO 1 on its final database. The patched copy is synthesized
+# beside the flow, and the release's sign-off run and ECO report beside
+# ECO 1's build. ECO 1's sign-off run then goes beside the project's scripts
+# on its final database, and last comes the hand-off SDC check, which reads
+# that run's timing. Every step runs even when an earlier one fails, and the
+# target fails if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
 FINAL_NETLIST  := $(SIGNED_RESULTS)/6_final.v
 SIGNED_SCRIPTS := check-floorplan clock-report scan-sim controller-sim reset-sim reset-sim-netlist \
                   idle-power slvt-share utilization handoff layout-units
+ECO1_SIGNED    := SIGNED_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 \
+                  HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full
 
-.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check
+.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check eco1-flow eco1-signoff-run
 
 signoff:
 	mkdir -p build
 	status=0; \
+	$(MAKE) eco1-synth eco1-cones > build/eco1_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) signoff-flow || status=1; \
+	wait $$synth || status=1; \
+	cat build/eco1_synth.log; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco-report FLOW_VARIANT=$(FLOW_VARIANT) > build/eco_report.log 2>&1 & report=$$!; \
-	$(MAKE) signoff-scripts || status=1; \
+	$(MAKE) eco1-flow || status=1; \
 	wait $$run || status=1; \
 	wait $$report || status=1; \
 	cat build/eco_report.log build/signoff_run.log; \
-	$(MAKE) signoff-handoff-check || status=1; \
+	$(MAKE) eco1-signoff-run > build/eco1_signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) signoff-scripts $(ECO1_SIGNED) || status=1; \
+	wait $$run || status=1; \
+	cat build/eco1_signoff_run.log; \
+	$(MAKE) signoff-handoff-check $(ECO1_SIGNED) || status=1; \
 	exit $$status
 
 signoff-flow: FLOW_THREADS := 8
@@ -106,6 +121,14 @@ signoff-flow:
 signoff-run:
 	rm -rf $(SIGNOFF_OUT)/full
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=$(SIGNED_VARIANT) -j 8 --record --out $(SIGNOFF_OUT)/full
+
+eco1-flow: FLOW_THREADS := 8
+eco1-flow:
+	$(MAKE) eco1 FLOW_THREADS=$(FLOW_THREADS)
+
+eco1-signoff-run:
+	rm -rf $(SIGNOFF_OUT)/eco1_full
+	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco1_full
 
 signoff-scripts:
 	status=0; \
@@ -118,4 +141,4 @@ signoff-scripts:
 	exit $$status
 
 signoff-handoff-check:
-	$(MAKE) handoff-sdc-check FLOW_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) handoff-sdc-check FLOW_VARIANT=$(SIGNED_VARIANT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)

@@ -345,7 +345,8 @@ CONTROL (0x001) selects the client mode, as shown in the following table.
      - 0 for 400GbE, 1 for 4 x 100GbE, 2 for OTUC, 3 is used as 0
 
 FRAME_ROWS (0x002) sets the frame length, as shown in the following table. The line uses a new value from
-its next frame start.
+its next frame start. Every value lies inside the operating range of the latency limit (RFA Specification,
+section 12.3).
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +364,7 @@ its next frame start.
      - frame length in rows of eight 64-bit words, values below 64 are used as 64
 
 PAD_WORDS (0x003) sets the number of pad words at the end of each frame, as shown in the following table.
+The latency limit is specified for values 0 to 10 (RFA Specification, section 12.3).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,8 @@ PAD_WORDS (0x003) sets the number of pad words at the end of each frame, as show
      - 7
      - pad words removed from the end of each frame
 
-OTUC_COLUMNS (0x004) sets the payload columns in OTUC mode, as shown in the following table.
+OTUC_COLUMNS (0x004) sets the payload columns in OTUC mode, as shown in the following table. The latency
+limit is specified for 2 to 8 columns and for the values that act as 8 (RFA Specification, section 12.3).
 
 .. list-table::
    :header-rows: 1

@@ -703,8 +703,9 @@ ratio, at which the decoder delivers 8 and 7 words in alternate cycles. Each fra
 the last cycle of a frame is short. A FAW offset X places the first bit of a word X / 64 line words later
 (rounded down), which shortens the wait, so the worst case has X below 64.
 
-The worst word of each client mode at the defaults (FRAME_ROWS 128, PAD_WORDS 7, OTUC_COLUMNS 6) is given in
-the following table. Positions are (row, column) of the aligned frame.
+The worst word of each client mode at the defaults (FRAME_ROWS 128, PAD_WORDS 7, OTUC_COLUMNS 6) and the
+nominal ratio is given in the following table, for release 1.1 and for the ECO 1 fixed time of 14.26 cycles.
+Positions are (row, column) of the aligned frame.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +716,8 @@ the following table. Positions are (row, column) of the aligned frame.
      - Calendar wait
      - Aligner wait
      - Wait
-     - Worst latency
+     - Release 1.1
+     - ECO 1
    * - 400GbE
      - (126, 1), first word of the last gearbox word of the frame, which ends at (127, 0)
      - 7 words
@@ -723,6 +725,7 @@ the following table. Positions are (row, column) of the aligned frame.
      - 15 words
      - 22 words, 4 line cycles
      - 19.58
+     - 18.51
    * - 4 x 100GbE
      - (125, 1), first word of a client 0 word, which ends at (2, 1) of the next frame
      - 7 words
@@ -730,6 +733,7 @@ the following table. Positions are (row, column) of the aligned frame.
      - 14 words
      - 54 words, 8 line cycles
      - 23.83
+     - 22.77
    * - OTUC, 6 columns
      - (126, 4), first word of a gearbox word that ends at (1, 0) of the next frame
      - 20 words
@@ -737,9 +741,11 @@ the following table. Positions are (row, column) of the aligned frame.
      - 15 words
      - 35 words, 6 line cycles
      - 21.70
+     - 20.64
 
-The 4 x 100GbE mode has 0.17 cycles of margin. A register added anywhere between the ingress and the egress
-breaks the limit in that mode.
+At the defaults the 4 x 100GbE mode has 0.17 cycles of margin in release 1.1 and 1.23 cycles with ECO 1. Over
+the operating range of section 12.3 the ECO 1 margin is 0.17 cycles, so a register added anywhere between the
+ingress and the egress breaks the limit there.
 
 The testbench measures the worst latency over every payload word in a window of each run. The quad100 run
 also stops the line and restarts it at eight phases of the first capture edge against ``clk_core``, one eighth
@@ -801,34 +807,121 @@ The worst latency at each start phase of the quad100 run is given in the followi
      - 23.82
      - 23.69
 
-12.3 Frame maps outside the latency limit
------------------------------------------
+The derived figures are the release 1.1 bound at the configuration of each run, from the enumeration of
+section 12.3. ``make latency-bound-check`` compares every measured figure of these tables, and the two frame
+maps of section 12.3, with that bound. None exceeds it, and the largest difference is 0.20 cycles, in the
+workload run.
 
-The wait grows with PAD_WORDS, because a gearbox or client word that spans a frame end waits through the pad
-words, with fewer OTUC columns, because a gearbox word then spans more rows, and with fewer valid words per
-line cycle. The limit of 24 cycles therefore holds at the defaults and in every testbench run, but not at
-every frame map that the registers accept. Two runs of the testbench in 4 x 100GbE mode at the default
-PAD_WORDS of 7 exceeded it, as the following table shows. Neither run is part of the testbench, and the
-first is kept as the test case ``bench_latency_77_rows.patch``, under which the latency goal fails.
+12.3 Operating range
+--------------------
+
+The limit of 24 cycles is specified for the ECO 1 pipeline over the following operating range:
+
+* client mode 400GbE, 4 x 100GbE, or OTUC with OTUC_COLUMNS 2 to 8 (0 and values above 8 act as 8)
+* every FRAME_ROWS value (values below 64 act as 64) and every FAW offset
+* PAD_WORDS 0 to 10
+* the decoder delivering 7 words in every line cycle, 8 and 7 words alternately, or 8 words in every cycle,
+  with each frame starting in a new cycle
+
+The OTUC run of the testbench with random valid lanes at 80% is held to the bound at the nominal ratio, as in
+section 12.2.
+
+The bound of section 12.2 is worked out by ``scripts/latency_bound.py`` for every configuration that the
+registers accept, at every gearbox or calendar phase that the stream reaches after ``gb_sync`` and from either
+phase of the 8 and 7 alternation. Its option ``--brute`` walks the whole stream word by word, and with
+``--brute 2000 --seed 2`` the walk gives the same worst wait on all 2,000 sampled configurations. A FAW offset
+only moves a word later against the same releasing line row, so the bound at X below 64 holds for every
+offset. The results are tabulated in the RFA Latency Bound. The range above is the widest in which PAD_WORDS
+runs up to a value and OTUC_COLUMNS from a value.
+
+The worst bound in the range is 23.83 cycles, a wait of 9 line cycles, which leaves 0.17 cycles of margin. It
+is reached in 4 x 100GbE with 7 words in every cycle, for example at FRAME_ROWS 64, PAD_WORDS 10 and any FAW
+offset below 64, by the client 0 word that starts at (60, 5) and ends at (2, 0) of the next frame. The ECO 1
+bound at the defaults and any FAW offset is given in the following table, with the margin to the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - FRAME_ROWS
-     - FAW offset
-     - Valid words per line cycle
-     - Worst latency (cycles)
-   * - 77
-     - 40
-     - 8 and 7 alternately
-     - 24.85
-   * - 64
-     - 40
+   * - Client mode
      - 7 in every cycle
-     - 24.90
+     - 8 and 7 alternately
+     - 8 in every cycle
+     - Smallest margin
+   * - 400GbE
+     - 18.51
+     - 18.51
+     - 16.38
+     - 5.49
+   * - 4 x 100GbE
+     - 22.77
+     - 22.77
+     - 20.64
+     - 1.23
+   * - OTUC, 6 columns
+     - 20.64
+     - 20.64
+     - 18.51
+     - 3.36
 
-This is a listed miss of the latency limit outside the defaults. Other frame maps were counted only in a
-scratch calculation that is not part of the repository, so no wider range is stated here.
+Release 1.1 has the same wait and 1.06 cycles more fixed time, so it allows a wait of 8 line cycles where
+ECO 1 allows 9. It meets the limit at the defaults and in every latency run of the testbench, but not over
+this range, as the following table shows. The two frame maps were measured on release 1.1 with a changed
+testbench. The first is kept as the test case ``bench_latency_77_rows.patch``, under which the latency goal
+fails on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release 1.1
+     - ECO 1
+   * - Defaults, 400GbE, 8 and 7 alternately
+     - 19.58
+     - 18.51
+   * - Defaults, 4 x 100GbE, 8 and 7 alternately
+     - 23.83
+     - 22.77
+   * - Defaults, OTUC with 6 columns, 8 and 7 alternately
+     - 21.70
+     - 20.64
+   * - 4 x 100GbE, FRAME_ROWS 77, PAD_WORDS 7, FAW offset 40, 8 and 7 alternately (24.85 measured)
+     - 24.90
+     - 23.83
+   * - 4 x 100GbE, FRAME_ROWS 64, PAD_WORDS 7, FAW offset 40, 7 in every cycle (24.90 measured)
+     - 24.90
+     - 23.83
+   * - Worst in the operating range
+     - 24.90
+     - 23.83
+   * - Largest PAD_WORDS within the limit, 4 x 100GbE, 7 in every cycle
+     - 3
+     - 10
+
+Outside the range the payload arrives too slowly for the limit. The wait is then set by a client word that
+spans a frame end. It holds S payload words, 32 in 4 x 100GbE and 8 in the other modes. Between its first and
+last payload word lie the other S - 1 payload words and the removed words among them, which are the FAW and
+overhead of the next frame, at most one stuff word and the PAD_WORDS pad words. The aligner then waits at most
+15 words for the rest of the aligned row and the next line row. With all eight columns carrying payload, the
+wait is therefore at most d = S + 17 + PAD_WORDS line words.
+
+In OTUC with c = OTUC_COLUMNS below 8, only columns 0 to c - 1 carry payload, so the client word is counted in
+rows. Of the payload slots from its first word to its last, m = min(c, 2) + c x floor(PAD_WORDS / 8) +
+max(0, (PAD_WORDS mod 8) + c - 8) are lost to the FAW, the overhead and the pad. The 8 + m slots end at most
+ceil((7 + m) / c) rows after the row of the first word, so the wait is at most d = 8 x ceil((7 + m) / c) + 15
+line words.
+
+A wait of d line words lasts at most n line cycles, where n = floor(d / 8) with 8 words in every cycle,
+n = floor((d + 12) / 7) with 7 words in every cycle, and n = floor((2d + 28) / 15) at the nominal ratio. The
+constants allow for a first word at the end of its cycle and for the short last cycle of the frame. The
+latency outside the range is therefore at most 14.26 + 1.064 n cycles with ECO 1, and 15.32 + 1.064 n in
+release 1.1. The enumeration never exceeds this bound and lies at most two line cycles below it (RFA Latency
+Bound, section 6).
+
+At PAD_WORDS 11 in 4 x 100GbE, d = 60, and 7 words in every cycle give n = 10 and 24.90 cycles. With
+OTUC_COLUMNS 1 and PAD_WORDS 0, m = 1 and d = 79, and the nominal ratio gives n = 12 and 27.02 cycles. The
+enumeration reaches both figures, so the limit of 24 cycles is not met there. Some configurations outside the
+range still meet it, such as 400GbE up to PAD_WORDS 35 (RFA Latency Bound, section 4), but the limit is not
+specified for any of them.
 
 13 Floorplan and power
 ======================
