@@ -78,10 +78,11 @@ ci-floorplan:
 # From a clean checkout to GDS through the ECO rounds, which is release
 # 1.1, then ECO 1 on its final database. The patched copy is synthesized
 # beside the flow, and the release's sign-off run and ECO report beside
-# ECO 1's build. ECO 1's sign-off run then goes beside the project's scripts
-# on its final database, and last comes the hand-off SDC check, which reads
-# that run's timing. Every step runs even when an earlier one fails, and the
-# target fails if any did. It takes hours and is not part of CI.
+# ECO 1's build. ECO 1's sign-off run and timing report then go beside the
+# project's scripts on its final database, and last comes the hand-off SDC
+# check, which reads that run's timing. Every step runs even when an
+# earlier one fails, and the target fails if any did. It takes hours and is
+# not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
@@ -107,9 +108,11 @@ signoff:
 	wait $$report || status=1; \
 	cat build/eco_report.log build/signoff_run.log; \
 	$(MAKE) eco1-signoff-run > build/eco1_signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) eco1-report > build/eco1_report.log 2>&1 & report=$$!; \
 	$(MAKE) signoff-scripts $(ECO1_SIGNED) || status=1; \
 	wait $$run || status=1; \
-	cat build/eco1_signoff_run.log; \
+	wait $$report || status=1; \
+	cat build/eco1_report.log build/eco1_signoff_run.log; \
 	$(MAKE) signoff-handoff-check $(ECO1_SIGNED) || status=1; \
 	exit $$status
 

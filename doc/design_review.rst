@@ -146,3 +146,63 @@ following table.
      - The busy terms cover only stages that advance without new input or wait for ``egr_ready``. Retained
        partial words keep their state with the clock stopped, because a new row opens the gate first.
      - line-down interval of ``workload`` with partial words retained, and ``make idle-power``
+
+ECO 1
+=====
+
+ECO 1 loads the Gray copy of the write pointer from the pointer's next value (RFA Specification, section
+4.1), which removes one line cycle of latency. The change, its RTL patch and the changed sections of the
+specification were reviewed the same way, against seven cases: the order of pointer, row data and row tags
+across the crossing at the worst synchronizer phase; a flush from each side in mid-traffic, with a row
+completing at the reset edge; line loss in mid-frame with the line gate closing; a cfg reset and an access in
+the first cycle after each reset; scan shift and the capture pulses; the timing of the new cone at the slow
+corner; and the latency saved. A simulation of the ingress, buffers and clocking with a word count in every
+line word (604,831 rows read, 694 line resets, 573 of them with ``row_done`` high at the reset edge, and 645
+core resets) found no stale or partial row, no Gray step of more than one bit under a running reader and no
+restart with unequal pointers. All seven cases hold in the RTL. The faults found are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - In a fresh clone, ``make eco1-src`` stops because the testbench patch that ``flow/eco1.mk`` applies is
+       not in the repository, so CI and ``make signoff`` both fail.
+     - high
+     - The patch is committed with the make file that applies it.
+     - ``make ci`` on a clean clone, which runs the ECO's bench
+   * - E2
+     - Three new bench runs for the latency maps give the ECO's bench 15 runs, and sign-off's design check
+       allows twelve, so the ECO's bench fails although every run passes.
+     - medium
+     - The three maps are measured inside the ``quad100`` run, which prints one latency figure, the worst of
+       all four.
+     - ``make eco1-bench``, design and bench checks
+   * - E3
+     - The release's pointer logic checked itself: a row whose last write the gated line branch missed, or a
+       flush acknowledged with a non-zero write pointer, showed as a Gray step of two bits. After ECO 1 the
+       Gray copy steps from the next value on the free branch, so with the activity term and the hold
+       counter both weakened the reader takes 13 stale rows, and with a flush that leaves the pointer alone it
+       takes stale rows after the restart, while the patched assertion stays silent.
+     - low
+     - Two assertions in the patch: outside a flush the Gray copy equals the pointer, and the flush is
+       acknowledged only with the pointer at 0. The specification, section 11, states that the line gate must
+       pass every edge of a row write.
+     - Both assertions in every run of the ECO's bench, and ``tests/cases/eco1_line_gate_misses_row.patch``,
+       under which the first assertion fails
+   * - E4
+     - Found while the ECO's bench was written, outside the change: FRAME_ROWS is written while the line is
+       idle at a frame end. The tracker loads a new length only when its position wraps, at a load or at a
+       reload, so it keeps the old length for the next frame, where the specification, section 3, and the RFA
+       Interface apply the new value from the next frame start. In a scratch run of the bench each such change
+       gave three SOF_ERRORS, a reload and a gap row that the model did not expect.
+     - low
+     - None in ECO 1, which leaves the tracker as released. It stays a listed miss.
+     - No run of the bench makes this change (the ``offsets`` run changes FRAME_ROWS this way but reads only
+       CORE_STATUS afterwards)

@@ -259,7 +259,9 @@ of the tracker, so that the tracker loop holds only an add, a wrap (the sum and 
 are formed in parallel) and a select, which fit in one line cycle.
 
 The tracker keeps ``pos``, the word position within the frame, modulo 8 x FRAME_ROWS. A FRAME_ROWS below 64
-is used as 64, and a new value takes effect at the next frame start. The decoder flags with ``ing_sof`` the
+is used as 64, and a new value takes effect at the next frame start. The tracker loads a new value when its
+position wraps, at a load or at a reload, so a value written while the line is idle at a frame end takes
+effect one frame late. This is a listed miss (RFA Design Review, E4). The decoder flags with ``ing_sof`` the
 cycle whose first valid word is word 0 of a frame. An ``ing_sof`` agrees when ``pos`` is 0 at the start of
 its cycle. A missing ``ing_sof`` is not an error, because the position runs on as a flywheel. A disagreeing
 ``ing_sof`` counts in SOF_ERRORS. The third disagreeing ``ing_sof`` in a row, with no agreeing one between
@@ -588,7 +590,10 @@ that open each gate are listed in the following table.
 
 The hold counter of a fast domain reloads LINE_GATE_HOLD or CORE_GATE_HOLD (at least 2 cycles) while activity
 is present, and keeps the gate open until it has counted down. Its minimum of two cycles covers the one-edge
-delay of the registered enable. A busy term is the present state of a stage that will advance without new
+delay of the registered enable. The line gate must pass every edge at which ``row_done`` or a write enable is
+high, because the Gray copy of the write pointer on the free branch steps from the pointer's next value
+(section 4.1). The crossbar select stage that sets them is part of ``line_activity``, and an assertion checks
+that the Gray copy equals the pointer outside a flush. A busy term is the present state of a stage that will advance without new
 input, such as a row in a rotate stage, a search in progress or a complete gearbox word.
 
 Words that a stage keeps while it waits for more input are not busy terms. These are the held row of the
@@ -1221,7 +1226,10 @@ each of which ends with a pass or fail line. Sign-off runs them on the RTL and o
        followed by a line-down interval in which the gates must close with partial words retained
    * - 4 x 100GbE
      - sustained 4 x 100GbE with the client stagger, ``egr_client`` order, throughput without overflow and
-       latency per client
+       latency per client. With ECO 1 the run also measures the latency at FRAME_ROWS 77 (PAD_WORDS 7, FAW
+       offset 40, nominal ratio), at FRAME_ROWS 64 with 7 words in every cycle, and at the worst point of the
+       operating range (FRAME_ROWS 64, PAD_WORDS 10, FAW offset 63, 7 words in every cycle, section 12.3),
+       each in a steady window and over eight start phases
    * - OTUC
      - OTUC mode at several OTUC_COLUMNS values, with latency
    * - back-pressure

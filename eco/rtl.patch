@@ -26,7 +26,7 @@
      end
  
      if (rst_line) begin
-@@ -188,7 +194,7 @@
+@@ -188,11 +194,24 @@
    // at most one row completes per line cycle
    always_ff @(posedge clk_line_free) begin
      if (!rst_line && !line_flush) begin
@@ -35,3 +35,20 @@
          else $error("write pointer moved by more than one row in a line cycle");
      end
    end
+ 
++  // The Gray copy steps from the next value on the free branch, so it only
++  // matches the pointer if the gated branch gets every edge of a row write.
++  always_ff @(posedge clk_line_free) begin
++    if (!rst_line && !line_flush) begin
++      assert (wr_gray == gray_from_binary(wr_ptr))
++        else $error("Gray copy %0h differs from the write pointer %0d", wr_gray, wr_ptr);
++    end
++    if (!rst_line && line_ack) begin
++      assert (wr_ptr == '0)
++        else $error("flush acknowledged with the write pointer at %0d", wr_ptr);
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // Core flush handshake
+   // --------------------------------------------------------------------------

@@ -95,3 +95,14 @@ eco1-apply: eco1-cones
 eco1-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-finish
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
+
+# Timing of every mode on the ECO's final database, from flow/eco.tcl
+.PHONY: eco1-report
+
+eco1-report:
+	for mode in $(ECO_MODES); do \
+	  $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RFA_ROOT=$(CURDIR) \
+	    ECO_MODE=$$mode ECO_INPUT=$(ECO1_RESULTS)/6_final.odb ECO_OUTPUT=$(ECO1_RESULTS)/eco_report_$$mode.odb \
+	    ECO_REPORT_ONLY=1 RUN_LOG_NAME_STEM=eco_report_$$mode || exit 1; \
+	done
+	grep -h "^ECO " $(addprefix $(ECO1_LOGS)/eco_report_,$(addsuffix .log,$(ECO_MODES)))

@@ -289,6 +289,13 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_i
 }
 detailed_route {*}$route_args
 
+set drc_file [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+if {$violations > 0} {
+  error "ECO: detailed route left $violations violations"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

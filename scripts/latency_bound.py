@@ -30,28 +30,22 @@ PATTERNS = ("seven", "nominal", "full")
 # ============================================================================
 
 # (step, line cycles, core cycles)
+RELEASE_STEPS = [
+    ("capture, count, crossbar select, write registers, SRAM write", 4, 0.0),
+    ("Gray copy of the write pointer", 1, 0.0),
+    ("first synchronizer stage, worst phase", 0, 1.0),
+    ("second synchronizer stage", 0, 1.0),
+    ("read issue and SRAM read", 0, 2.0),
+    ("aligner word select and bit shift", 0, 2.0),
+    ("gearbox keep mask and pack", 0, 2.0),
+    ("egress register", 0, 1.0),
+    ("transfer on the next clk_core edge", 0, 1.0),
+]
+
+# ECO 1 loads the Gray copy on the edge that writes the row.
 PIPELINES = {
-    "release": [
-        ("capture, count, crossbar select, write registers, SRAM write", 4, 0.0),
-        ("Gray copy of the write pointer", 1, 0.0),
-        ("first synchronizer stage, worst phase", 0, 1.0),
-        ("second synchronizer stage", 0, 1.0),
-        ("read issue and SRAM read", 0, 2.0),
-        ("aligner word select and bit shift", 0, 2.0),
-        ("gearbox keep mask and pack", 0, 2.0),
-        ("egress register", 0, 1.0),
-        ("transfer on the next clk_core edge", 0, 1.0),
-    ],
-    "eco1": [
-        ("capture, count, crossbar select, write registers, SRAM write", 4, 0.0),
-        ("first synchronizer stage, worst phase", 0, 1.0),
-        ("second synchronizer stage", 0, 1.0),
-        ("read issue and SRAM read", 0, 2.0),
-        ("aligner word select and bit shift", 0, 2.0),
-        ("gearbox keep mask and pack", 0, 2.0),
-        ("egress register", 0, 1.0),
-        ("transfer on the next clk_core edge", 0, 1.0),
-    ],
+    "release": RELEASE_STEPS,
+    "eco1": [step for step in RELEASE_STEPS if step[0] != "Gray copy of the write pointer"],
 }
 
 
