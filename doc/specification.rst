@@ -870,9 +870,11 @@ bound at the defaults and any FAW offset is given in the following table, with t
 
 Release 1.1 has the same wait and 1.06 cycles more fixed time, so it allows a wait of 8 line cycles where
 ECO 1 allows 9. It meets the limit at the defaults and in every latency run of the testbench, but not over
-this range, as the following table shows. The two frame maps were measured on release 1.1 with a changed
-testbench. The first is kept as the test case ``bench_latency_77_rows.patch``, under which the latency goal
-fails on release 1.1.
+this range, as the following table shows. The frame maps were measured on release 1.1 with a changed
+testbench: the first with the test case ``bench_latency_77_rows.patch``, under which the latency goal fails
+on release 1.1 (24.80) and passes with ECO 1 (23.83), the other with ECO 1's testbench patch applied to the
+released RTL. With ECO 1 the testbench measures all three maps in the 4 x 100GbE run (section 16), with
+23.73, 23.74 and 23.83 cycles at the 77-row map, the 7-word map and the worst point of the range.
 
 .. list-table::
    :header-rows: 1
@@ -889,10 +891,10 @@ fails on release 1.1.
    * - Defaults, OTUC with 6 columns, 8 and 7 alternately
      - 21.70
      - 20.64
-   * - 4 x 100GbE, FRAME_ROWS 77, PAD_WORDS 7, FAW offset 40, 8 and 7 alternately (24.85 measured)
+   * - 4 x 100GbE, FRAME_ROWS 77, PAD_WORDS 7, FAW offset 40, 8 and 7 alternately (24.80 measured)
      - 24.90
      - 23.83
-   * - 4 x 100GbE, FRAME_ROWS 64, PAD_WORDS 7, FAW offset 40, 7 in every cycle (24.90 measured)
+   * - 4 x 100GbE, FRAME_ROWS 64, PAD_WORDS 7, FAW offset 40, 7 in every cycle (24.88 measured)
      - 24.90
      - 23.83
    * - Worst in the operating range
