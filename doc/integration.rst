@@ -66,7 +66,10 @@ The block relies on the chip for the conditions in the following list.
   within about three PLL cycles (3.0 ns at ``clk_core``) of reaching the controllers. The ``scan_en`` tree
   inside the block is built to meet this.
 - The decoder sends frames that are a whole number of rows of eight words, and FRAME_ROWS, PAD_WORDS and
-  OTUC_COLUMNS are programmed to its frame format before traffic is expected.
+  OTUC_COLUMNS are programmed to its frame format before traffic is expected. The latency limit of 24 core
+  cycles holds within the operating range of the RFA Specification, section 12.3 (PAD_WORDS 0 to 10 and
+  OTUC_COLUMNS 2 to 8, at every FRAME_ROWS value), and a host PCS that counts on it keeps the frame format
+  there.
 - The host keeps ``egr_ready`` high often enough for the buffers not to overflow (RFA Specification,
   section 9).
 - The static IR drop of the chip grid up to the M9 pins of the block is budgeted at chip level. It adds to

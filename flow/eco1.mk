@@ -89,7 +89,7 @@ eco1-start:
 
 eco1-apply: eco1-cones
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
-	  ECO_CONES=$(CURDIR)/$(ECO1_CONES) ECO_REPORT=$(ECO1_REPORT)
+	  ECO_CONES=$(CURDIR)/$(ECO1_CONES) ECO_REROUTE=$(CURDIR)/flow/eco1_reroute.txt ECO_REPORT=$(ECO1_REPORT)
 	test -s $(ECO1_RESULTS)/5_route.odb
 
 eco1-finish:

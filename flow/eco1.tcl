@@ -5,7 +5,8 @@
 
 # Run through the flow's `make run` in the ECO's variant, whose results hold
 # eco1_start.odb and eco1_start.sdc, the released final database and its
-# constraints. ECO_CONES is the file of flow/eco1_cones.tcl. The script
+# constraints. ECO_CONES is the file of flow/eco1_cones.tcl, and
+# ECO_REROUTE lists nets of the released design to route again. The script
 # writes 5_route.odb and, in ECO_REPORT, the names of the cells it removed
 # and added and the nets it routed again.
 
@@ -277,6 +278,23 @@ foreach name $touched_nets {
     dict set changed $name $net
   }
 }
+# The router stops with DRT-1231 when it moves a net of the released design
+# that has a pin without an access point. The nets it named are routed
+# again from their old guides.
+set reroute_file [open $::env(ECO_REROUTE)]
+foreach line [split [read $reroute_file] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name to route again"
+  }
+  dict set changed $name $net
+}
+close $reroute_file
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -294,7 +312,33 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_i
     lappend route_args $flag $::env($variable)
   }
 }
-detailed_route {*}$route_args
+# A DRT-1231 stop is met once more in the same way: the nets of the pins
+# that the router's log names lose their wires, and the route runs again.
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  if {$message ne "DRT-1231" || $attempt > 2} {
+    error $message
+  }
+  set log_file [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
+  close $log_file
+  set nets {}
+  foreach {match pin} $pins {
+    set separator [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  if {[llength $nets] == 0} {
+    error "ECO: DRT-1231 without a pin in the log"
+  }
+  puts "ECO: route attempt $attempt stopped with DRT-1231, nets routed again: [lsort -unique $nets]"
+}
 
 set drc_file [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
