@@ -345,7 +345,8 @@ CONTROL (0x001) selects the client mode, as shown in the following table.
      - 0 for 400GbE, 1 for 4 x 100GbE, 2 for OTUC, 3 is used as 0
 
 FRAME_ROWS (0x002) sets the frame length, as shown in the following table. The line uses a new value from
-its next frame start. Every value lies inside the operating range of the latency limit (RFA Specification,
+its next frame start, except that a value written while the line is idle at a frame end takes effect one
+frame later (RFA Design Review, E4). Every value lies inside the operating range of the latency limit (RFA Specification,
 section 12.3).
 
 .. list-table::

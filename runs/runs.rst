@@ -6,8 +6,8 @@ Every implementation run that decided something is listed below, with its record
 (SS, 0.63 V, 100 C) with the SDC's 5% derates and uncertainty. Hold, overflow and DRC are given once a run
 reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
 ``signoff.csv``, which ``signoff run --record`` writes. The RTL freeze is recorded in
-`RTL freeze <rtl_freeze.rst>`_ and the releases in `Release 1.0 <release_1.0.rst>`_ and
-`Release 1.1 <release_1.1.rst>`_.
+`RTL freeze <rtl_freeze.rst>`_ and the releases in `Release 1.0 <release_1.0.rst>`_,
+`Release 1.1 <release_1.1.rst>`_ and `Release 1.2 <release_1.2.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,13 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing and in the GDS
      - 8,874 um2 cells, 55.67% of the core
+   * - 013
+     - `013 ECO 1 on the released database <013_eco1.rst>`_
+     - release 1.1 again and its sign-off; ECO 1 to GDS (incremental route) and its whole sign-off run
+       (SIGNOFF PASS for both)
+     - +7.9 (sign-off, func and capture, SS; release 1.1 +8.2)
+     - 0
+     - +10.7 (FF, every mode); +33.1 (SS)
+     - 0
+     - 0 in routing and in the GDS
+     - 8,877 um2 cells, 55.68% of the core; 50 cells added, 24 removed
