@@ -159,9 +159,9 @@ Liberty of its corner, ``rfa.v`` and ``rfa.spef``, and sets its worst setup and 
 the sign-off run. It also enables recovery, removal and clock gating checks, as sign-off does. Because a
 wrong port delay can hide behind the worst slack, it also compares the worst setup and hold slack at every
 endpoint, about 21,900 of each. It fails if an SDC does not load, names an object that is not in the
-netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on the final database of run
-012 gave the figures in the following table, in ps, and no endpoint differed by more than the check's 0.5 ps. The
-worst paths of the table pass no SRAM.
+netlist, or differs from sign-off at any endpoint by more than 0.5 ps. The run on ECO 1's final database in
+run 013 (release 1.2) gave the figures in the following table, in ps, and no endpoint differed by more than
+the check's 0.5 ps. The worst paths of the table pass no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -174,58 +174,58 @@ worst paths of the table pass no SRAM.
      - Hold, sign-off
    * - func
      - SS
-     - 8.2
-     - 8.2
-     - 32.9
-     - 32.9
+     - 7.9
+     - 7.9
+     - 33.1
+     - 33.1
    * - func
      - TT
-     - 123.6
-     - 123.6
+     - 123.3
+     - 123.3
      - 20.0
      - 20.0
    * - func
      - FF
-     - 185.8
-     - 185.8
-     - 9.7
-     - 9.7
+     - 185.2
+     - 185.2
+     - 10.7
+     - 10.7
    * - shift
      - SS
-     - 513.7
-     - 513.7
-     - 32.9
-     - 32.9
+     - 513.5
+     - 513.5
+     - 33.1
+     - 33.1
    * - shift
      - TT
-     - 643.1
-     - 643.1
+     - 643.0
+     - 643.0
      - 20.0
      - 20.0
    * - shift
      - FF
-     - 715.5
-     - 715.5
-     - 9.7
-     - 9.7
+     - 715.4
+     - 715.4
+     - 10.7
+     - 10.7
    * - capture
      - SS
-     - 8.2
-     - 8.2
-     - 32.9
-     - 32.9
+     - 7.9
+     - 7.9
+     - 33.1
+     - 33.1
    * - capture
      - TT
-     - 123.6
-     - 123.6
+     - 123.3
+     - 123.3
      - 20.0
      - 20.0
    * - capture
      - FF
-     - 185.8
-     - 185.8
-     - 9.7
-     - 9.7
+     - 185.2
+     - 185.2
+     - 10.7
+     - 10.7
 
 6 Controller programming note
 =============================
@@ -543,3 +543,36 @@ strobes, and it checks functional clocking before and after test mode. The data 
 zeros or all ones, and the functional inputs are held at 0. The runs on the RTL and on the final netlists of
 runs 008, 010 and 012 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
 test mode, or any value of the captured data.
+
+7 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with ECO 1, a functional change made on the routed database (RFA Specification,
+section 4.1). The Gray copy of the write pointer now steps on the edge that writes a row, which takes one
+line cycle (1.06 core cycles) off the latency of every word. The latency limit of 24 core cycles then holds
+over the operating range of the RFA Specification, section 12.3, with a worst bound of 23.83 cycles, where
+release 1.1 reached 24.90. What changes for the chip is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change from release 1.1
+   * - Ports, pins, outline, abstract
+     - none. The ECO's sign-off holds ports, pin shapes, pin order and outline to release 1.1's database.
+   * - Clock trees
+     - none. Its sign-off holds the tree's cells, places and sinks.
+   * - Registers and programming
+     - none. The descriptions of FRAME_ROWS, PAD_WORDS and OTUC_COLUMNS in the RFA Interface point at the
+       operating range.
+   * - Latency
+     - 1.06 core cycles less for every word. At the defaults the bound is 22.77 cycles in 4 x 100GbE and
+       18.51 in 400GbE.
+   * - Netlist, parasitics, timing views, hand-off SDCs
+     - written again from the ECO's database. ``make signoff`` writes them into ``build/handoff_eco1``
+       (``make handoff FLOW_VARIANT=eco1 HANDOFF_DIR=...``), and the hand-off SDC check compares them with
+       the ECO's sign-off run (section 5.2). The SDCs hold the same constraints as in release 1.1.
+   * - Scan
+     - the chains, their order and lengths are unchanged, since the ECO changes only combinational cells in
+       front of eight ``D`` pins. Patterns must be generated again for the new logic.
