@@ -13,12 +13,12 @@ each fast domain, four root clock gates and a register port on `clk_cfg`. It is 
 Release 1.2 is current and **signed off**. It is release 1.1 with ECO 1, a functional change made on the
 routed database: the Gray copy of the write pointer steps on the edge that writes a row, which takes 1.06
 core cycles off the latency, so the 24-cycle limit now holds over the whole operating range of the RFA
-Specification, section 12.3 (worst bound 23.83 cycles, 24.90 in release 1.1). `make signoff` from a clean
-checkout (run 013) rebuilds release 1.1, whose routed database equals run 012's, and signs it off with
-`signoff/rfa.toml` (SIGNOFF PASS, 28 checks passing); it then builds ECO 1 on its final database, and
-`signoff run signoff/rfa_eco1.toml` gives SIGNOFF PASS (29 checks passing, the frozen layout and the
-equivalence with the patched synthesis among them), with every project script passing on the ECO's final
-database. `signoff/pending` is empty. The RTL and testbench stay as released (`runs/rtl_freeze.rst`), and
+Specification, section 12.3 (worst bound 23.83 cycles, 24.90 in release 1.1). In run 013, `make signoff` on a clean
+checkout rebuilt release 1.1, whose routed database equals run 012's, and signed it off with
+`signoff/rfa.toml` (SIGNOFF PASS, 28 checks passing). ECO 1 was then built on its final database from later
+commits of the same checkout, by the steps of the same target, and `signoff run signoff/rfa_eco1.toml`
+gave SIGNOFF PASS (29 checks passing, the frozen layout and the equivalence with the patched synthesis among
+them), with every project script passing on the ECO's final database. `signoff/pending` is empty. The RTL and testbench stay as released (`runs/rtl_freeze.rst`), and
 ECO 1's changes to them are patches in `eco/` (`runs/release_1.2.rst`).
 
 ## Targets and results
