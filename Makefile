@@ -11,6 +11,8 @@ include scripts/figures.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco1.mk
+include flow/eco2.mk
+include flow/metal_trial.mk
 include scripts/latency.mk
 
 SIGNOFF_CONFIG := signoff/rfa.toml
@@ -44,16 +46,17 @@ CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: ci ci-flow ci-early ci-floorplan
 
-# The testbench checks, the ECO's bench and the flow share nothing, so they
-# run side by side.
+# The testbench checks, ECO 2's bench and the flow share nothing, so they
+# run side by side. ECO 2's copy holds ECO 1's patches, and ECO 1's own
+# bench runs in make signoff.
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
-	$(MAKE) eco1-bench > build/ci_eco1_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) eco2-bench > build/ci_eco2_bench.log 2>&1 & eco=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$eco; eco_status=$$?; \
-	cat build/ci_mutants.log build/ci_eco1_bench.log; \
+	cat build/ci_mutants.log build/ci_eco2_bench.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
 	$(MAKE) ci-early ci-floorplan latency-bound-check
 
@@ -76,13 +79,13 @@ ci-floorplan:
 # ============================================================================
 
 # From a clean checkout to GDS through the ECO rounds, which is release
-# 1.1, then ECO 1 on its final database. The patched copy is synthesized
-# beside the flow, and the release's sign-off run and ECO report beside
-# ECO 1's build. ECO 1's sign-off run and timing report then go beside the
-# project's scripts on its final database, and last comes the hand-off SDC
-# check, which reads that run's timing. Every step runs even when an
-# earlier one fails, and the target fails if any did. It takes hours and is
-# not part of CI.
+# 1.1, then ECO 1 on its final database (release 1.2), then ECO 2 with the
+# spare cells on ECO 1's (release 1.3). The patched copies are synthesized
+# beside the flow. Each sign-off run and timing report goes beside the next
+# build step, the last beside the project's scripts on ECO 2's final
+# database, and then comes the hand-off SDC check, which reads that run's
+# timing. Every step runs even when an earlier one fails, and the target
+# fails if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
@@ -91,16 +94,19 @@ SIGNED_SCRIPTS := check-floorplan clock-report scan-sim controller-sim reset-sim
                   idle-power slvt-share utilization handoff layout-units
 ECO1_SIGNED    := SIGNED_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco1 \
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full
+ECO2_SIGNED    := SIGNED_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco2 \
+                  HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco2_full
 
-.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check eco1-flow eco1-signoff-run
+.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
+        eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run
 
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) eco1-synth eco1-cones > build/eco1_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) eco1-synth eco1-cones eco2-synth eco2-cones > build/eco_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) signoff-flow || status=1; \
 	wait $$synth || status=1; \
-	cat build/eco1_synth.log; \
+	cat build/eco_synth.log; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco-report FLOW_VARIANT=$(FLOW_VARIANT) > build/eco_report.log 2>&1 & report=$$!; \
 	$(MAKE) eco1-flow || status=1; \
@@ -109,11 +115,18 @@ signoff:
 	cat build/eco_report.log build/signoff_run.log; \
 	$(MAKE) eco1-signoff-run > build/eco1_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco1-report > build/eco1_report.log 2>&1 & report=$$!; \
-	$(MAKE) signoff-scripts $(ECO1_SIGNED) || status=1; \
+	$(MAKE) eco2-flow || status=1; \
 	wait $$run || status=1; \
 	wait $$report || status=1; \
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
-	$(MAKE) signoff-handoff-check $(ECO1_SIGNED) || status=1; \
+	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
+	$(MAKE) signoff-scripts $(ECO2_SIGNED) || status=1; \
+	wait $$run || status=1; \
+	wait $$report || status=1; \
+	cat build/eco2_report.log build/eco2_signoff_run.log; \
+	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
+	$(MAKE) signoff-digests || status=1; \
 	exit $$status
 
 signoff-flow: FLOW_THREADS := 8
@@ -133,6 +146,14 @@ eco1-signoff-run:
 	rm -rf $(SIGNOFF_OUT)/eco1_full
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco1_full
 
+eco2-flow: FLOW_THREADS := 8
+eco2-flow:
+	$(MAKE) eco2 FLOW_THREADS=$(FLOW_THREADS)
+
+eco2-signoff-run:
+	rm -rf $(SIGNOFF_OUT)/eco2_full
+	$(SIGNOFF) run $(ECO2_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco2_full
+
 signoff-scripts:
 	status=0; \
 	for target in $(SIGNED_SCRIPTS); do \
@@ -145,3 +166,11 @@ signoff-scripts:
 
 signoff-handoff-check:
 	$(MAKE) handoff-sdc-check FLOW_VARIANT=$(SIGNED_VARIANT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)
+
+# SHA-1 of the routed and final databases of each release
+DIGEST_FILES := $(FLOW_WORK)/results/asap7/rfa/$(FLOW_VARIANT)/5_2_route.odb \
+                $(FLOW_WORK)/results/asap7/rfa/$(ECO_VARIANT)/6_final.odb \
+                $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.odb
+
+signoff-digests:
+	sha1sum $(DIGEST_FILES) | tee build/digests.txt

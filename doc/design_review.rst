@@ -203,6 +203,60 @@ table.
        Interface apply the new value from the next frame start. In a scratch run of the bench each such change
        gave three SOF_ERRORS, a reload and a gap row that the model did not expect.
      - low
-     - None in ECO 1, which leaves the tracker as released. It stays a listed miss.
-     - No run of the bench makes this change (the ``offsets`` run changes FRAME_ROWS this way but reads only
-       CORE_STATUS afterwards)
+     - None in ECO 1, which leaves the tracker as released. ECO 2 loads the length at every frame start
+       (section ECO 2 below).
+     - The ``offsets`` run of ECO 2's bench, which reads every status register after two such changes and
+       fails on ECO 1 with three SOF_ERRORS, a reload and a gap row for each
+
+ECO 2
+=====
+
+ECO 2 loads the frame length at every frame start, including the first words after a frame that ended on a
+row boundary (RFA Specification, section 3), and adds spare cells (section 13.5). The RTL patch and the
+changed sections of the specification were reviewed the same way, against the cases of the following list:
+a FRAME_ROWS change landing while the line is idle at a frame end, mid-frame, in the wrap cycle, during a
+reload and during the three-disagreement count; a write of the value already held; two writes within one
+frame; a value below 64; a line loss; a flush and a reset of each domain with a change still in transfer;
+an access in the first cycle after each reset; and the timing of the new cone at the slow corner. A
+simulation of the ingress alone, which checks every row written against the decoder's frames, passed the
+E4 cases on the ECO 2 copy and failed them on the ECO 1 copy (up to 41 bad rows and two SOF_ERRORS). The
+resets and the first access after each were worked through the RTL by reading only. The new term is one
+gate on the enable of the frame-length register and adds no gate to the add, wrap and select of the
+position loop. The loop registers' outputs carry more load, which cost 7.5 ps of slack on the synthesized
+netlist at SS (550.7 ps left, without wires). Every case holds in the RTL. The faults found are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E5
+     - ``flow/eco2.mk`` applies ``eco/eco2_tb.patch``, which was not yet in the tree, so ``make eco2-src``,
+       the ECO's bench in CI and ``make signoff`` all stop (as in E1).
+     - high
+     - The patch is committed with the make file that applies it.
+     - ``make ci`` on a clean clone, which runs ECO 2's bench
+   * - E6
+     - No test covered E4, and this table still listed it as a miss.
+     - low
+     - ``eco/eco2_tb.patch`` adds two changes at an idle frame end and one under traffic to the ``offsets``
+       run, each followed by a read of every status register against the model. The model now applies a
+       new length from the first frame start after the transfer.
+     - ``make eco2-bench``; the same run fails on the ECO 1 copy with nine errors
+   * - E7
+     - Found while the core and line sides were checked against each other, outside the change, by hand and
+       not simulated: in 400GbE mode FRAME_ROWS goes from 64 to 128 while 127 rows stand in the buffers
+       after ``egr_ready`` was held low. The core's transfer lands first and restarts the core, which then
+       reads the backlog of 64-row frames with the 128-row map, finds and confirms the FAW 64 rows apart,
+       and delivers the seven pad words of one old frame as payload. No counter shows it.
+     - medium
+     - None in ECO 2, since removing it needs a change in both fast domains. The RFA Interface states the
+       outcome and the condition for a clean change (the buffers drained or the line down). It stays a
+       listed miss.
+     - No run of the bench makes this change
+

@@ -345,8 +345,8 @@ CONTROL (0x001) selects the client mode, as shown in the following table.
      - 0 for 400GbE, 1 for 4 x 100GbE, 2 for OTUC, 3 is used as 0
 
 FRAME_ROWS (0x002) sets the frame length, as shown in the following table. The line uses a new value from
-its next frame start, except that a value written while the line is idle at a frame end takes effect one
-frame later (RFA Design Review, E4). Every value lies inside the operating range of the latency limit (RFA Specification,
+its next frame start, also when the value lands while the line is idle at a frame end. Releases 1.1 and 1.2
+used such a value one frame later (RFA Design Review, E4). Every value lies inside the operating range of the latency limit (RFA Specification,
 section 12.3).
 
 .. list-table::
@@ -661,6 +661,12 @@ Where it says that the order is free, either outcome is correct, and a testbench
        that has not transferred is withdrawn, and the aligner searches again. The line takes a new FRAME_ROWS
        at its first frame start after its own transfer lands. The line and core transfers land at unrelated
        times, and their order is free.
+   * - A change of FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS with rows of the old frame map in the buffers
+     - The core restarts with the new map and reads the buffered rows of old frames with it. Words of old
+       frames read after the restart can leave with the new map and with no counter showing it, for
+       example the pad words of a 64-row frame after a change to 128 rows. For a clean change the host
+       holds ``egr_ready`` high for at least one frame before the write, or writes while the line is down
+       (RFA Design Review, E7).
    * - A FRAME_ROWS transfer landing in the cycle of a line frame start
      - The new length applies to the frame that starts there or to the next one. The order is free.
    * - A change of LINE_GATE_HOLD or CORE_GATE_HOLD

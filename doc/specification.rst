@@ -259,9 +259,14 @@ of the tracker, so that the tracker loop holds only an add, a wrap (the sum and 
 are formed in parallel) and a select, which fit in one line cycle.
 
 The tracker keeps ``pos``, the word position within the frame, modulo 8 x FRAME_ROWS. A FRAME_ROWS below 64
-is used as 64, and a new value takes effect at the next frame start. The tracker loads a new value when its
-position wraps, at a load or at a reload, so a value written while the line is idle at a frame end takes
-effect one frame late. This is a listed miss (RFA Design Review, E4). The decoder flags with ``ing_sof`` the
+is used as 64, and a new value takes effect at the next frame start. A frame starts at a load or a reload, in
+the cycle in which the position wraps with words left over, or with the first valid word after a frame that
+ended on a row boundary. The tracker loads the frame length at each of these, so a value that lands while
+the line is idle at a frame end is used for the next frame. The load sits on the enable of the register
+that holds the frame length less two rows, whose only new input is the registered origin flag, so the add,
+wrap and select of the position loop are unchanged. Releases 1.1 and 1.2 loaded the length only at a load,
+a reload or a wrap, and used an old value one frame longer after an idle frame end (RFA Design Review, E4).
+ECO 2 added the load at the origin. The decoder flags with ``ing_sof`` the
 cycle whose first valid word is word 0 of a frame. An ``ing_sof`` agrees when ``pos`` is 0 at the start of
 its cycle. A missing ``ing_sof`` is not an error, because the position runs on as a flywheel. A disagreeing
 ``ing_sof`` counts in SOF_ERRORS. The third disagreeing ``ing_sof`` in a row, with no agreeing one between

@@ -60,7 +60,7 @@ ECO1_CONES     := build/eco1/cones.tcl
 
 eco1-cones:
 	rm -f $(ECO1_CONES)
-	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_cones.tcl RUN_LOG_NAME_STEM=eco1_cones \
+	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco_cones.tcl RUN_LOG_NAME_STEM=eco1_cones \
 	  ECO_REGISTERS='$(ECO1_REGISTERS)' ECO_NETLIST=$(ECO1_SYNTH_RESULTS)/1_2_yosys.v ECO_CONES=$(CURDIR)/$(ECO1_CONES)
 	test -s $(ECO1_CONES)
 
@@ -88,8 +88,9 @@ eco1-start:
 	cp $(dir $(ECO1_START))/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
 
 eco1-apply: eco1-cones
-	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
-	  ECO_CONES=$(CURDIR)/$(ECO1_CONES) ECO_REROUTE=$(CURDIR)/flow/eco1_reroute.txt ECO_REPORT=$(ECO1_REPORT)
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco1 \
+	  ECO_NAME=eco1 ECO_CONES=$(CURDIR)/$(ECO1_CONES) ECO_REROUTE=$(CURDIR)/flow/eco1_reroute.txt \
+	  ECO_SPARES= ECO_REPORT=$(ECO1_REPORT)
 	test -s $(ECO1_RESULTS)/5_route.odb
 
 eco1-finish:

@@ -42,11 +42,14 @@ RELEASE_STEPS = [
     ("transfer on the next clk_core edge", 0, 1.0),
 ]
 
-# ECO 1 loads the Gray copy on the edge that writes the row.
+# ECO 1 loads the Gray copy on the edge that writes the row. ECO 2 changes
+# when the tracker loads the frame length and leaves every step as ECO 1 has it.
 PIPELINES = {
     "release": RELEASE_STEPS,
     "eco1": [step for step in RELEASE_STEPS if step[0] != "Gray copy of the write pointer"],
 }
+PIPELINES["eco2"] = PIPELINES["eco1"]
+PIPELINE_NAMES = {"release": "release 1.1", "eco1": "ECO 1", "eco2": "ECO 2"}
 
 
 def fixed_time(pipeline):
@@ -704,7 +707,7 @@ def parse_measured(path):
     return points, errors
 
 
-def check_measured(path):
+def check_measured(path, pipeline):
     try:
         points, errors = parse_measured(path)
     except OSError as error:
@@ -726,7 +729,7 @@ def check_measured(path):
         if key not in enumerators:
             enumerators[key] = Enumerator(frame_map, point["pattern"], point["faw_offset"] // 64)
         wait = enumerators[key].worst(point["frame_rows"], point["pad_words"])
-        limit = round(bound("release", wait), 2)
+        limit = round(bound(pipeline, wait), 2)
         difference = round(limit - point["measured"], 2)
         print("%-28s %-10s %5d %4d %4d %4d %-8s %7.2f %8.2f %6.2f" % (
             point["run"], point["client_mode"], point["frame_rows"], point["pad_words"],
@@ -741,10 +744,10 @@ def check_measured(path):
             failures += 1
     print("largest difference, bound less measured: %.2f cycles (%s)" % largest)
     if failures:
-        print("FAIL: %d measured figure%s above the release 1.1 bound"
-              % (failures, "" if failures == 1 else "s"))
+        print("FAIL: %d measured figure%s above the %s bound"
+              % (failures, "" if failures == 1 else "s", PIPELINE_NAMES[pipeline]))
         return 1
-    print("PASS: %d measured figures within the release 1.1 bound" % len(points))
+    print("PASS: %d measured figures within the %s bound" % (len(points), PIPELINE_NAMES[pipeline]))
     return 0
 
 
@@ -806,13 +809,15 @@ def main():
     parser = argparse.ArgumentParser(description="Worst-case latency bound of the RFA over every frame map.")
     parser.add_argument("--output", default="doc/latency_bound.rst", help="table to write or check")
     parser.add_argument("--check", action="store_true", help="fail if the committed table differs")
-    parser.add_argument("--measured", metavar="FILE", help="compare measured figures with the release bound")
+    parser.add_argument("--measured", metavar="FILE", help="compare measured figures with a pipeline's bound")
+    parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="release",
+                        help="pipeline whose bound --measured uses")
     parser.add_argument("--brute", metavar="COUNT", type=int, help="compare with a walk of the stream")
     parser.add_argument("--seed", type=int, default=1, help="seed of the --brute sample")
     arguments = parser.parse_args()
 
     if arguments.measured:
-        return check_measured(arguments.measured)
+        return check_measured(arguments.measured, arguments.pipeline)
     if arguments.brute:
         return run_brute(arguments.brute, arguments.seed)
 

@@ -1,17 +1,20 @@
 # ----------------------------------------------------------------------------
-# eco1.tcl
-# Patched cones copied into the released database
+# functional_eco.tcl
+# Patched cones copied into a released database
 # ----------------------------------------------------------------------------
 
 # Run through the flow's `make run` in the ECO's variant, whose results hold
-# eco1_start.odb and eco1_start.sdc, the released final database and its
-# constraints. ECO_CONES is the file of flow/eco1_cones.tcl, and
-# ECO_REROUTE lists nets of the released design to route again. The script
-# writes 5_route.odb and, in ECO_REPORT, the names of the cells it removed
-# and added and the nets it routed again.
+# ECO_NAME_start.odb and ECO_NAME_start.sdc, the database that the ECO starts
+# from and its constraints. ECO_CONES is the file of
+# flow/functional_eco_cones.tcl, ECO_REROUTE lists nets of the start design
+# to route again, and ECO_SPARES, when not empty, is a script that adds spare
+# cells after the new cells are placed. The script writes 5_route.odb and, in
+# ECO_REPORT, the names of the cells it removed and added and the nets it
+# routed again. New cells and nets take ECO_NAME as their prefix.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco1_start.odb eco1_start.sdc
+set eco_name $::env(ECO_NAME)
+load_design ${eco_name}_start.odb ${eco_name}_start.sdc
 source $::env(ECO_CONES)
 
 set block [ord::get_db_block]
@@ -25,7 +28,7 @@ proc is_boundary {master} {
 proc find_inst {name} {
   set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
-    error "ECO: no instance $name in the released database"
+    error "ECO: no instance $name in the start database"
   }
   return $inst
 }
@@ -79,7 +82,7 @@ foreach leaf $eco_leaves {
 foreach cell $eco_cells {
   foreach {pin net_name} [lindex $cell 2] {
     if {![dict exists $nets $net_name]} {
-      dict set nets $net_name [odb::dbNet_create $block "eco1_net[string trim $net_name _]"]
+      dict set nets $net_name [odb::dbNet_create $block "${eco_name}_net[string trim $net_name _]"]
     }
   }
 }
@@ -95,7 +98,7 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master "eco1_cell[string trim $cell_name _]"]
+  set inst [odb::dbInst_create $block $master "${eco_name}_cell[string trim $cell_name _]"]
   foreach {pin net_name} $connections {
     [$inst findITerm $pin] connect [dict get $nets $net_name]
   }
@@ -245,6 +248,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+if {$::env(ECO_SPARES) ne ""} {
+  source $::env(ECO_SPARES)
+  check_placement -verbose
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -278,9 +286,9 @@ foreach name $touched_nets {
     dict set changed $name $net
   }
 }
-# The router stops with DRT-1231 when it moves a net of the released design
-# that has a pin without an access point. The nets it named are routed
-# again from their old guides.
+# The router stops with DRT-1231 when it moves a net of the start design
+# that has a pin without an access point. Such nets, named in the log, are
+# listed in ECO_REROUTE and routed again from their old guides.
 set reroute_file [open $::env(ECO_REROUTE)]
 foreach line [split [read $reroute_file] "\n"] {
   set name [string trim $line]
@@ -303,44 +311,18 @@ dict for {name net} $changed {
 }
 puts "ECO: [llength $added] cells added, [llength $removed] removed, [dict size $changed] nets to route"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_name}_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_name}_route_drc.rpt -verbose 1]
 foreach {variable flag} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                          VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer dbProcessNode -db_process_node} {
   if {[env_var_exists_and_non_empty $variable]} {
     lappend route_args $flag $::env($variable)
   }
 }
-# A DRT-1231 stop is met once more in the same way: the nets of the pins
-# that the router's log names lose their wires, and the route runs again.
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  if {$message ne "DRT-1231" || $attempt > 2} {
-    error $message
-  }
-  set log_file [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
-  close $log_file
-  set nets {}
-  foreach {match pin} $pins {
-    set separator [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend nets [$net getName]
-  }
-  if {[llength $nets] == 0} {
-    error "ECO: DRT-1231 without a pin in the log"
-  }
-  puts "ECO: route attempt $attempt stopped with DRT-1231, nets routed again: [lsort -unique $nets]"
-}
+detailed_route {*}$route_args
 
-set drc_file [open $::env(REPORTS_DIR)/eco1_route_drc.rpt]
+set drc_file [open $::env(REPORTS_DIR)/${eco_name}_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 if {$violations > 0} {
@@ -378,7 +360,7 @@ foreach net [$block getNets] {
 }
 
 set report [open $::env(ECO_REPORT) w]
-puts $report "# Generated by flow/eco1.tcl"
+puts $report "# Generated by flow/functional_eco.tcl"
 foreach name $removed {
   puts $report "removed $name"
 }
