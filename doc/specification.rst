@@ -1051,6 +1051,185 @@ via from M2 to M9 that is two cuts wide, which leaves M3 open beside it for the 
 17.5 mV at the 0.70 V typical supply. The block is flat, so the whole limit belongs to this level. The
 SRAM has only a typical timing and power view in the kit, so the figures that rest on it are estimates.
 
+13.5 Spare cells
+----------------
+
+Spare cells are added with ECO 2, in the same session as its fix, so that later fixes can be made in the metal
+layers alone. They stand in clusters of 16 cells, each with its own tie cell, in sites that no cell covers
+once the fix's own cells are placed. Every input of a spare is tied to the cluster's TIELO net, every output
+is open and the supplies are connected. The spares are placed FIRM and set dont_touch, so that fill and
+legalization leave them in place. A cluster n holds the cells ``spare_n_0`` to ``spare_n_15``, the tie cell
+``spare_n_tie`` and the net ``spare_n_lo``. Each cell of the mix is at rest with all inputs low, so no cluster
+needs a TIEHI cell. A spare is free while its output is open and every input is on its own cluster's tie net.
+
+The mix of one cluster is given in the following table. It follows the functions of the control logic (the
+fan-in, up to eight gates deep, of the 769 registers of the boundary tracker, the lane buffers, the clocking
+and the register port, 3,301 gates) and of the generated cones of ECO 1 (50 gates, the Gray write pointer) and
+ECO 2 (77 gates, the load enable of the 11-bit frame-length register ``u_ingress.penultimate_row``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 16 14 14
+
+   * - Function
+     - Cell
+     - Per cluster
+     - Control logic
+     - ECO 1 cone
+     - ECO 2 cone
+   * - INV
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 345
+     - 6
+     - 12
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 418
+     - 6
+     - 1
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 153
+     - 4
+     - 3
+   * - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 134
+     - 2
+     - 4
+   * - OR2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 31
+     - 2
+     - 2
+   * - AND3
+     - ``AND3x1_ASAP7_75t_R``
+     - 1
+     - 391
+     - 0
+     - 10
+   * - OR3
+     - ``OR3x1_ASAP7_75t_R``
+     - 1
+     - 190
+     - 3
+     - 1
+   * - AO21
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 117
+     - 3
+     - 7
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 311
+     - 0
+     - 5
+   * - OA21
+     - ``OA21x2_ASAP7_75t_R``
+     - 1
+     - 122
+     - 0
+     - 3
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 1
+     - 3
+   * - OA211
+     - ``OA211x2_ASAP7_75t_R``
+     - 1
+     - 284
+     - 0
+     - 1
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 37
+     - 7
+     - 0
+   * - XNOR2
+     - ``XNOR2x2_ASAP7_75t_R``
+     - 1
+     - 61
+     - 6
+     - 6
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 769 registers
+     - 8 registers
+     - 11 registers
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     -
+     -
+     -
+
+The AND-OR and OR-AND gates serve as the multiplexers of register enables, which is how ECO 2 builds its load
+enable. Buffers are left out, because most buffers of the netlist come from repair and two spare inverters can
+stand in for one. An XOR2 is built from the XNOR2 and an inverter, and the wider gates of the cones (AND4,
+AND5, OA31, AO221) from two spares.
+
+The gates are RVT, the threshold of 90.7% of the 3,301 control gates (4.7% are LVT and 4.6% SLVT). A spare
+then has the delay of the control gates it stands in for, it leaks least of the three thresholds while it
+waits, and it adds nothing to the SLVT share, whose limit is 25% of the cells. The flop is LVT like every flop
+of the block, and the tie cell is the flow's own TIELO cell.
+
+The flop is a non-scan DFFHQNx1 with its ``D`` and ``CLK`` pins tied low, off the clock tree. Using it costs
+more than using a gate. Its clock pin becomes a new sink of the tree, wired by hand to a leaf buffer of its
+domain, whose insertion delay and skew (section 14) must then be timed again. It is on no scan chain, so its
+state can be neither loaded nor observed in test, and the floorplan check takes every ``spare_*`` flop as a
+plain flop.
+
+Every register of the block, scan or not, must lie within 20 um Manhattan of every cell of at least one
+complete cluster. The clusters stand on a staggered grid from edge to edge of the core, with rows a apart and
+clusters b apart in a row, alternate rows offset by b/2, so that no point lies farther than (a + b/2) / 2 from
+a cluster centre. Nine rows and six columns give a = 112.32 / 8 = 14.04 um and b = 179.712 / 5 = 35.94 um,
+which is 16.0 um and leaves 4 um for the spread of a cluster and its shift to free sites.
+
+Fixes are likeliest in the boundary tracker and the register port, so the other half of the grid is added over
+the area of the tracker's registers and over that of the register port's registers. The widest cell of a
+cluster, the flop, goes to the free place nearest its grid point within 10 um, and the other cells within 4 um
+of the flop. Each spare keeps one free site from every other cell, although the flow pads cells by none, so
+that a later change reaches its pins without crowding the pin access of its neighbours. No spare enters a
+macro halo (1.08 um) or a placement blockage. Where free sites are scarce, as in the capture band along the
+south edge, a cluster can sit well off its grid point, and a further cluster then goes to the register
+farthest from every cluster until none is farther than 20 um. A cluster that cannot be placed whole stops the
+ECO.
+
+The placement was run on the final database of ECO 1 (run 013) with its fill removed. The results are given in
+the following table, as ``scripts/spare_map.tcl`` reported them. ECO 2's own cells take a few sites first, so
+its build gives figures of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Clusters: grid, denser group, added at far registers
+     - 56: 50, 3, 3
+   * - Spare cells and tie cells
+     - 896 and 56
+   * - Area of one cluster with its tie cell
+     - 1.79 um\ :sup:`2`
+   * - Spare area, share of the standard-cell area (8,877.1 um\ :sup:`2`, taps and fill excluded)
+     - 100.4 um\ :sup:`2`, 1.13%
+   * - Worst register to the farthest cell of its nearest complete cluster (10,360 registers)
+     - 19.74 um
+   * - Clusters with a centre within 20 um, mean over the registers of the tracker, the register port and
+       the block
+     - 2.9, 2.5, 1.8
+
 14 Clock insertion and skew
 ===========================
 
@@ -1257,7 +1436,10 @@ each of which ends with a pass or fail line. Sign-off runs them on the RTL and o
        valid word, 7 and 8 words per cycle across frame ends, and a reload in 4 x 100GbE mode with partial words
        in the gearbox and staging
    * - alignment offsets
-     - FAW at bit offsets 0, 100 and 511 and others, out of frame after four misses and reacquisition
+     - FAW at bit offsets 0, 100 and 511 and others, out of frame after four misses and reacquisition. With
+       ECO 2 the run also changes FRAME_ROWS twice while the line is idle at a frame end (64 to 1040 and 300
+       to 128) and once under traffic (1040 to 300), and after each change reads every status register
+       against the model, which applies a new length from the line's first frame start after the transfer
    * - registers
      - every register, its access and reset value, COUNTER_CLEAR, pending transfers, status reads with the line
        down and with a domain in reset, and the cases of the RFA Interface, section 6

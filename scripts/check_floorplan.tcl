@@ -36,7 +36,7 @@ set chain_limit         450
 set plain_flop_patterns {
   *.u_controller_line.* *.u_controller_core.* *.u_reset_sync_line.*
   *.u_reset_sync_core.* *.u_reset_sync_cfg.* *.at_speed_line* *.at_speed_core*
-  *.ctl_scan_out*
+  *.ctl_scan_out* spare_*
 }
 
 set failures [list]

@@ -37,6 +37,27 @@ reason = "the old next-state gates of the frame-length register, which drive not
 # ECO size
 # ============================================================================
 
+# The patched netlist's cone of the frame-length register holds 77 cells and
+# the released one 47. The spare plan (RFA Specification, section 13.5)
+# places 56 clusters of 16 spares and a tie cell. The cone's 121 nets and the
+# 56 tie nets are routed again; ECO 1's route moved 2.5 nets for each net it
+# was given.
+[[goal]]
+figure = "cells_added"
+max    = 1029
+
+[[goal]]
+figure = "cells_removed"
+max    = 47
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 450
