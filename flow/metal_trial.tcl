@@ -25,15 +25,16 @@ if {[llength $registers] != 1} {
   error "METAL: $::env(METAL_REGISTER) matches [llength $registers] cells"
 }
 set register_name [get_full_name [lindex $registers 0]]
-set register [$block findInst $register_name]
+set register [sta::sta_to_db_inst [lindex $registers 0]]
 set d_pin [$register findITerm D]
 set d_net [$d_pin getNet]
 
-# Setup slack at D before the change, from the final parasitics
+# Setup slack at D before the change, from the final parasitics, in the
+# libraries' unit of time (ps)
 read_spef $::env(METAL_SPEF)
 set slack [get_property [get_pins $register_name/D] slack_max]
-puts "METAL: $register_name D setup slack [format %.1f [expr {$slack * 1000}]] ps before the change"
-if {$slack < 0.1} {
+puts "METAL: $register_name D setup slack [format %.1f $slack] ps before the change"
+if {$slack < 100.0} {
   error "METAL: $register_name has less than 100 ps of setup margin"
 }
 
@@ -51,8 +52,10 @@ puts "METAL: spares [$first getName] and [$second getName]"
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# A spare in use is ordinary logic again, so its dont_touch is cleared.
 set touched [list $d_net]
 foreach spare $spares {
+  $spare setDoNotTouch 0
   set input [$spare findITerm A]
   lappend touched [$input getNet]
   $input disconnect
