@@ -6,6 +6,7 @@
 LATENCY_PYTHON   ?= python3
 LATENCY_SCRIPT   := scripts/latency_bound.py
 LATENCY_MEASURED := tests/cases/latency_measured_release.csv
+LATENCY_ECO2     := tests/cases/latency_measured_eco2.csv
 LATENCY_OVER     := tests/cases/latency_measured_over_bound.csv
 
 # ============================================================================
@@ -22,6 +23,7 @@ latency-bound:
 latency-bound-check:
 	$(LATENCY_PYTHON) $(LATENCY_SCRIPT) --check
 	$(LATENCY_PYTHON) $(LATENCY_SCRIPT) --measured $(LATENCY_MEASURED)
+	$(LATENCY_PYTHON) $(LATENCY_SCRIPT) --measured $(LATENCY_ECO2) --pipeline eco2
 	@output=$$($(LATENCY_PYTHON) $(LATENCY_SCRIPT) --measured $(LATENCY_OVER) 2>&1); status=$$?; \
 	echo "$$output"; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the check passed $(LATENCY_OVER)"; exit 1; fi; \
