@@ -58,7 +58,7 @@ ci:
 	wait $$eco; eco_status=$$?; \
 	cat build/ci_mutants.log build/ci_eco2_bench.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
-	$(MAKE) ci-early ci-floorplan latency-bound-check
+	$(MAKE) ci-early ci-floorplan latency-bound-check eco2-bench-release12
 
 # CI pins its own thread counts, so that its runs repeat.
 ci-flow: FLOW_THREADS := 8

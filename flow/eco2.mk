@@ -19,7 +19,7 @@ ECO2_RESULTS        := $(FLOW_WORK)/results/asap7/rfa/$(ECO2_VARIANT)
 ECO2_LOGS           := $(FLOW_WORK)/logs/asap7/rfa/$(ECO2_VARIANT)
 ECO2_RTL_FILES       = $(addprefix $(CURDIR)/$(ECO2_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: eco2-src eco2-bench eco2-synth
+.PHONY: eco2-src eco2-bench eco2-bench-release12 eco2-synth
 
 # ============================================================================
 # Patched copy
@@ -36,6 +36,21 @@ eco2-src:
 eco2-bench: eco2-src
 	rm -rf $(SIGNOFF_OUT)/eco2_bench
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_bench
+
+# ECO 2's bench on release 1.2's RTL, that is without ECO 2's fix, must
+# fail the offsets run's status reads after the FRAME_ROWS changes, which
+# is the reason for the change. The copy is left without the fix, so
+# eco2-src must run again before the copy is used.
+eco2-bench-release12:
+	$(MAKE) eco2-bench ECO2_PATCHES="$(ECO1_PATCHES) eco/eco2_tb.patch" > build/eco2_bench_release12.log 2>&1; \
+	status=$$?; \
+	grep -h "BENCH FAIL" "$(SIGNOFF_OUT)/eco2_bench/bench/run.test=offsets.log"; \
+	if [ $$status -eq 0 ]; then echo "FAIL: ECO 2's bench passed on release 1.2"; exit 1; fi; \
+	if grep -l "BENCH FAIL" $(SIGNOFF_OUT)/eco2_bench/bench/run.test=*.log | grep -v "=offsets.log" | grep -q .; then \
+	  echo "FAIL: a run other than offsets failed on release 1.2"; exit 1; fi; \
+	if ! grep -q "BENCH FAIL SOF_ERRORS" "$(SIGNOFF_OUT)/eco2_bench/bench/run.test=offsets.log"; then \
+	  echo "FAIL: the offsets run failed on release 1.2 for another reason"; exit 1; fi; \
+	echo "PASS: ECO 2's bench fails on release 1.2 in the offsets run"
 
 # ============================================================================
 # Synthesis of the patched copy
