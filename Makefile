@@ -48,17 +48,18 @@ CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 
 # The testbench checks, ECO 2's bench and the flow share nothing, so they
 # run side by side. ECO 2's copy holds ECO 1's patches, and ECO 1's own
-# bench runs in make signoff.
+# bench runs in make signoff. ECO 2's bench first runs on release 1.2's
+# RTL, where it must fail, and then on ECO 2's.
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
-	$(MAKE) eco2-bench > build/ci_eco2_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) eco2-bench-release12 eco2-bench > build/ci_eco2_bench.log 2>&1 & eco=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$eco; eco_status=$$?; \
 	cat build/ci_mutants.log build/ci_eco2_bench.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
-	$(MAKE) ci-early ci-floorplan latency-bound-check eco2-bench-release12
+	$(MAKE) ci-early ci-floorplan latency-bound-check
 
 # CI pins its own thread counts, so that its runs repeat.
 ci-flow: FLOW_THREADS := 8
