@@ -29,12 +29,14 @@ reset-sim-netlist:
 # copy with clusters removed, which must fail on its reach.
 SPARE_ODB ?= $(FLOW_WORK)/results/asap7/rfa/eco2/6_final.odb
 SPARE_MAP ?= $(CURDIR)/build/eco2/spare_map.csv
+SPARE_DOC ?= $(CURDIR)/build/eco2/spare_map.rst
 SPARE_CASE := $(CURDIR)/build/eco2/spare_map_case.odb
 
 .PHONY: spare-map spare-map-case
 
 spare-map:
-	SPARE_INPUT=$(SPARE_ODB) SPARE_MAP=$(SPARE_MAP) openroad -exit -no_init $(CURDIR)/scripts/spare_map.tcl
+	SPARE_INPUT=$(SPARE_ODB) SPARE_MAP=$(SPARE_MAP) SPARE_DOC=$(SPARE_DOC) openroad -exit -no_init \
+	  $(CURDIR)/scripts/spare_map.tcl
 
 spare-map-case:
 	mkdir -p $(dir $(SPARE_CASE))
