@@ -122,7 +122,7 @@ signoff:
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
 	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
-	$(MAKE) signoff-scripts $(ECO2_SIGNED) || status=1; \
+	$(MAKE) signoff-scripts $(ECO2_SIGNED) SIGNED_SCRIPTS="$(SIGNED_SCRIPTS) spare-map spare-map-case" || status=1; \
 	wait $$run || status=1; \
 	wait $$report || status=1; \
 	cat build/eco2_report.log build/eco2_signoff_run.log; \
