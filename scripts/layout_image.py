@@ -77,6 +77,7 @@ unit_styles = [
     ("demapper", "demapper", "#2ca02c"),
     ("regs", "register port", "#8c564b"),
     ("clocking", "clocking", "#e377c2"),
+    ("spares", "spare cells", "#000000"),
     ("other", "no unit", "#9e9e9e"),
 ]
 

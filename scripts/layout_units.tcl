@@ -17,6 +17,7 @@ set prefixes {
   u_demapper.     demapper
   u_regs.         regs
   u_clocking.     clocking
+  spare_          spares
 }
 
 proc physical_only {master} {
