@@ -29,9 +29,9 @@ except = [
   "_90732_", "_90733_", "_90734_", "_90735_", "_90736_", "_90737_", "_90738_", "_90739_", "_90740_",
   "_90741_", "_90742_", "_90743_", "_90744_", "_90745_", "_90746_", "_90747_", "_90748_", "_90749_",
   "_90750_", "_90751_", "_90752_", "_90753_", "_90754_", "_90755_", "_94686_", "_94687_", "_95935_",
-  "_95936_", "_95937_",
+  "_95936_", "_95937_", "spare_*_15",
 ]
-reason = "the old next-state gates of the frame-length register, which drive nothing once its new cone is in"
+reason = "the old next-state gates of the frame-length register, which drive nothing once its new cone is in, and the spare flops (spare_*_15), whose clock pins are tied low and reach no clock tree"
 
 # ============================================================================
 # ECO size
