@@ -574,9 +574,109 @@ release 1.1 reached 24.90. What changes for the chip is given in the following t
      - 1.06 core cycles less for every word. At the defaults the bound is 22.77 cycles in 4 x 100GbE and
        18.51 in 400GbE.
    * - Netlist, parasitics, timing views, hand-off SDCs
-     - written again from the ECO's database. ``make signoff`` writes them into ``build/handoff_eco1``
-       (``make handoff FLOW_VARIANT=eco1 HANDOFF_DIR=...``), and the hand-off SDC check compares them with
-       the ECO's sign-off run (section 5.2). The SDCs hold the same constraints as in release 1.1.
+     - written again from the ECO's database (``make handoff FLOW_VARIANT=eco1 HANDOFF_DIR=...``), and
+       the hand-off SDC check compares them with the ECO's sign-off run (section 5.2). The SDCs hold the
+       same constraints as in release 1.1.
    * - Scan
      - the chains, their order and lengths are unchanged, since the ECO changes only combinational cells in
        front of eight ``D`` pins. Patterns must be generated again for the new logic.
+
+8 Release 1.3
+=============
+
+Release 1.3 is release 1.2 with ECO 2, the last change to the base layers before tapeout. ECO 2 fixes the
+frame-length load of the boundary tracker (RFA Design Review, E4) as a functional change on the routed
+database of release 1.2, and adds spare cells in the same database, so that a later fix can be made in the
+metal layers alone (section 9). What changes for the chip is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change from release 1.2
+   * - Ports, pins, outline, abstract
+     - none. The ECO's sign-off holds ports, pin shapes, pin order and outline to release 1.2's database.
+       The hand-off LEF is compared with release 1.2's in section 8.1.
+   * - Clock trees
+     - none. The sign-off holds the tree's cells, places and sinks, with the spare flops, whose clock pins
+       are tied low, listed as the only additions.
+   * - FRAME_ROWS
+     - a value that lands while the line is idle at a frame end is used from the next frame start, as for
+       every other landing. Release 1.2 used it one frame later, with three SOF_ERRORS, a reload and a gap
+       row. Nothing else changes in the registers or the programming.
+   * - Latency
+     - none. The bound over the operating range is 23.83 cycles, as in release 1.2.
+   * - Netlist for chip LVS and simulation
+     - the netlist holds 896 spare cells and 56 tie cells more, whose outputs are open. Chip LVS must use the
+       netlist of release 1.3 (``rfa.v`` or ``rfa_pg.v``), since the GDS holds the spares.
+   * - Netlist, parasitics, timing views, hand-off SDCs
+     - written again from ECO 2's database. ``make signoff`` writes them into ``build/handoff_eco2``, and the
+       hand-off SDC check compares them with the ECO's sign-off run (section 5.2). The SDCs hold the same
+       constraints as in release 1.1.
+   * - Scan
+     - the chains, their order and lengths are unchanged. The spare flops are on no chain. Patterns must be
+       generated again for the new enable logic of the frame-length register.
+
+9 Spare cells
+=============
+
+The block holds 56 clusters of spare cells, placed with ECO 2 into sites that no cell used. Each cluster
+holds the sixteen cells in the following table and one tie cell, ``spare_N_tie`` (``TIELOx1_ASAP7_75t_L``),
+which holds every spare input low on the net ``spare_N_lo``. Every output is open and every spare is
+``dont_touch``. The plan and the rule of placement are given in the RFA Specification, section 13.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Cell
+     - Master
+     - Cell
+     - Master
+   * - ``spare_N_0``, ``spare_N_1``
+     - ``INVx1_ASAP7_75t_R``
+     - ``spare_N_8``
+     - ``AO21x1_ASAP7_75t_R``
+   * - ``spare_N_2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``spare_N_9``
+     - ``AOI21x1_ASAP7_75t_R``
+   * - ``spare_N_3``
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``spare_N_10``
+     - ``OA21x2_ASAP7_75t_R``
+   * - ``spare_N_4``
+     - ``AND2x2_ASAP7_75t_R``
+     - ``spare_N_11``
+     - ``OAI21x1_ASAP7_75t_R``
+   * - ``spare_N_5``
+     - ``OR2x2_ASAP7_75t_R``
+     - ``spare_N_12``
+     - ``OA211x2_ASAP7_75t_R``
+   * - ``spare_N_6``
+     - ``AND3x1_ASAP7_75t_R``
+     - ``spare_N_13``
+     - ``OAI22x1_ASAP7_75t_R``
+   * - ``spare_N_7``
+     - ``OR3x1_ASAP7_75t_R``
+     - ``spare_N_14``
+     - ``XNOR2x2_ASAP7_75t_R``
+   * - 
+     - 
+     - ``spare_N_15``
+     - ``DFFHQNx1_ASAP7_75t_L``, non-scan, ``D`` and ``CLK`` tied low
+
+A spare is used by a metal-only change: its inputs leave the tie net for the nets of the fix and its output
+drives the load, and only the changed nets are routed again. ``scripts/spare_query.tcl`` lists the free spares
+of given functions nearest an instance (``SPARE_INPUT``, ``SPARE_INSTANCE``, ``SPARE_FUNCTIONS``,
+``SPARE_COUNT``). A change that uses the spare flop also connects its clock pin to a leaf of its domain's
+tree, which then must be timed again for insertion and skew, and the flop stays off the scan chains. A
+metal-only change on this database was rehearsed as a scratch variant (``make metal-trial``), and its
+record is the starting point of the first such change.
+
+The map of the clusters in the final database of release 1.3 is given in the following table, with each
+cluster's centre and the number of its spares that are free.
+
+.. include:: spare_map.rst
+

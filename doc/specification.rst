@@ -1209,9 +1209,8 @@ south edge, a cluster can sit well off its grid point, and a further cluster the
 farthest from every cluster until none is farther than 20 um. A cluster that cannot be placed whole stops the
 ECO.
 
-The placement was run on the final database of ECO 1 (run 013) with its fill removed. The results are given in
-the following table, as ``scripts/spare_map.tcl`` reported them. ECO 2's own cells take a few sites first, so
-its build gives figures of its own.
+The figures of ECO 2's build (run 014), as ``scripts/spare_map.tcl`` and the insertion's log report them, are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1225,7 +1224,7 @@ its build gives figures of its own.
      - 896 and 56
    * - Area of one cluster with its tie cell
      - 1.79 um\ :sup:`2`
-   * - Spare area, share of the standard-cell area (8,877.1 um\ :sup:`2`, taps and fill excluded)
+   * - Spare area, share of the standard-cell area (8,879.8 um\ :sup:`2`, taps and fill excluded)
      - 100.4 um\ :sup:`2`, 1.13%
    * - Worst register to the farthest cell of its nearest complete cluster (10,360 registers)
      - 19.74 um
