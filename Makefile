@@ -84,8 +84,8 @@ ci-floorplan:
 # spare cells on ECO 1's (release 1.3). The patched copies are synthesized
 # beside the flow. Each sign-off run and timing report goes beside the next
 # build step, the last beside the project's scripts on ECO 2's final
-# database, and then comes the hand-off SDC check, which reads that run's
-# timing. Every step runs even when an earlier one fails, and the target
+# database and the metal-only trial, and then comes the hand-off SDC check,
+# which reads that run's timing. Every step runs even when an earlier one fails, and the target
 # fails if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
@@ -98,7 +98,7 @@ ECO1_SIGNED    := SIGNED_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(CURDIR)/build/han
 ECO2_SIGNED    := SIGNED_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco2 \
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco2_full
 
-.PHONY: signoff signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
+.PHONY: signoff signoff-ecos signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
         eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run
 
 signoff:
@@ -108,6 +108,13 @@ signoff:
 	$(MAKE) signoff-flow || status=1; \
 	wait $$synth || status=1; \
 	cat build/eco_synth.log; \
+	$(MAKE) signoff-ecos || status=1; \
+	exit $$status
+
+# Everything after the release's build: its sign-off run, ECO 1, ECO 2 with
+# the metal-only trial beside its sign-off run, the scripts and the checks.
+signoff-ecos:
+	status=0; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco-report FLOW_VARIANT=$(FLOW_VARIANT) > build/eco_report.log 2>&1 & report=$$!; \
 	$(MAKE) eco1-flow || status=1; \
@@ -122,10 +129,12 @@ signoff:
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
 	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
+	$(MAKE) metal-trial metal-trial-signoff > build/metal_trial.log 2>&1 & trial=$$!; \
 	$(MAKE) signoff-scripts $(ECO2_SIGNED) SIGNED_SCRIPTS="$(SIGNED_SCRIPTS) spare-map spare-map-case" || status=1; \
 	wait $$run || status=1; \
 	wait $$report || status=1; \
-	cat build/eco2_report.log build/eco2_signoff_run.log; \
+	wait $$trial || status=1; \
+	cat build/eco2_report.log build/eco2_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
 	$(MAKE) signoff-digests || status=1; \
 	exit $$status
