@@ -45,3 +45,26 @@ rfa_eco1,setup_slack_ns,0.007891
 rfa_eco1,synth_cells,55464
 rfa_eco1,timed_endpoints,65812
 rfa_eco1,wire_length_um,476203
+rfa_eco2,bench_client_gbps,442.6
+rfa_eco2,bench_drop_400_end_ns,8433.9
+rfa_eco2,bench_drop_400_start_ns,7433.9
+rfa_eco2,bench_drop_quad_end_ns,11452.5
+rfa_eco2,bench_drop_quad_start_ns,10452.5
+rfa_eco2,bench_idle_end_ns,5470.4
+rfa_eco2,bench_idle_start_ns,3370.4
+rfa_eco2,bench_latency_cycles,18.38
+rfa_eco2,bench_load_end_ns,3074.4
+rfa_eco2,bench_load_start_ns,874.4
+rfa_eco2,cell_area_um2,8980.27
+rfa_eco2,core_area_um2,20185.3
+rfa_eco2,die_area_um2,22119.6
+rfa_eco2,excepted_endpoints,4150
+rfa_eco2,exceptions,82
+rfa_eco2,hold_slack_ns,0.009224
+rfa_eco2,max_delays_ns,20.064
+rfa_eco2,period_ns,1
+rfa_eco2,power_mw,102.155
+rfa_eco2,setup_slack_ns,0.007833
+rfa_eco2,synth_cells,55477
+rfa_eco2,timed_endpoints,65812
+rfa_eco2,wire_length_um,477046
