@@ -84,7 +84,7 @@ ci-floorplan:
 # spare cells on ECO 1's (release 1.3). The patched copies are synthesized
 # beside the flow. Each sign-off run and timing report goes beside the next
 # build step, the last beside the project's scripts on ECO 2's final
-# database and the metal-only trial, and then comes the hand-off SDC check,
+# database, and then come the metal-only trial and the hand-off SDC check,
 # which reads that run's timing. Every step runs even when an earlier one fails, and the target
 # fails if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
@@ -111,8 +111,10 @@ signoff:
 	$(MAKE) signoff-ecos || status=1; \
 	exit $$status
 
-# Everything after the release's build: its sign-off run, ECO 1, ECO 2 with
-# the metal-only trial beside its sign-off run, the scripts and the checks.
+# Everything after the release's build: its sign-off run, ECO 1, ECO 2, the
+# scripts and the checks. The metal-only trial's route waits for ECO 2's
+# sign-off run, since the two together with the scripts overran the
+# machine's 47 GB once.
 signoff-ecos:
 	status=0; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
@@ -127,15 +129,16 @@ signoff-ecos:
 	wait $$run || status=1; \
 	wait $$report || status=1; \
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
-	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
+	$(MAKE) signoff-scripts $(ECO2_SIGNED) SIGNED_SCRIPTS="$(SIGNED_SCRIPTS) spare-map spare-map-case" \
+	  > build/eco2_scripts.log 2>&1 & scripts=$$!; \
+	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 || status=1; \
 	$(MAKE) metal-trial metal-trial-signoff > build/metal_trial.log 2>&1 & trial=$$!; \
-	$(MAKE) signoff-scripts $(ECO2_SIGNED) SIGNED_SCRIPTS="$(SIGNED_SCRIPTS) spare-map spare-map-case" || status=1; \
-	wait $$run || status=1; \
-	wait $$report || status=1; \
-	wait $$trial || status=1; \
-	cat build/eco2_report.log build/eco2_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
+	wait $$report || status=1; \
+	wait $$scripts || status=1; \
+	wait $$trial || status=1; \
+	cat build/eco2_report.log build/eco2_scripts.log build/eco2_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-digests || status=1; \
 	exit $$status
 
