@@ -134,9 +134,9 @@ signoff-ecos:
 	  > build/eco2_scripts.log 2>&1 & scripts=$$!; \
 	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 || status=1; \
 	$(MAKE) metal-trial metal-trial-signoff > build/metal_trial.log 2>&1 & trial=$$!; \
-	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
 	wait $$report || status=1; \
 	wait $$scripts || status=1; \
+	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
 	wait $$trial || status=1; \
 	cat build/eco2_report.log build/eco2_scripts.log build/eco2_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-digests || status=1; \
