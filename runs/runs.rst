@@ -7,7 +7,7 @@ Every implementation run that decided something is listed below, with its record
 reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
 ``signoff.csv``, which ``signoff run --record`` writes. The RTL freeze is recorded in
 `RTL freeze <rtl_freeze.rst>`_ and the releases in `Release 1.0 <release_1.0.rst>`_,
-`Release 1.1 <release_1.1.rst>`_ and `Release 1.2 <release_1.2.rst>`_.
+`Release 1.1 <release_1.1.rst>`_, `Release 1.2 <release_1.2.rst>`_ and `Release 1.3 <release_1.3.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,13 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing and in the GDS
      - 8,877 um2 cells, 55.68% of the core; 50 cells added, 24 removed
+   * - 014
+     - `014 ECO 2, spare cells and the metal-only trial <014_eco2.rst>`_
+     - releases 1.1 and 1.2 again from a clean clone; ECO 2 with 56 spare clusters to GDS (incremental
+       route) and its whole sign-off run (SIGNOFF PASS)
+     - +7.8 (sign-off, func and capture, SS; release 1.2 +7.9)
+     - 0
+     - +9.2 (FF, every mode); +33.1 (SS)
+     - 0
+     - 0 in routing and in the GDS
+     - 8,980 um2 cells with the spares, 56.19% of the core; 1029 cells added, 47 removed

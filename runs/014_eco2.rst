@@ -1,0 +1,179 @@
+====================================================
+Run 014: ECO 2, spare cells and the metal-only trial
+====================================================
+
+Run 014 fixed finding E4 of the design review as a functional ECO on the database of release 1.2, added
+spare cells to the same database, rehearsed a metal-only change on the result, and rebuilt releases 1.1
+and 1.2 from a clean clone. ECO 2 loads the frame length of the boundary tracker at every frame start
+(RFA Specification, section 3), so a FRAME_ROWS value that lands while the line is idle at a frame end is
+used from the next frame.
+
+The failing test
+================
+
+``eco/eco2_tb.patch`` adds three FRAME_ROWS changes to the ``offsets`` run (two at an idle frame end, one
+under traffic), each followed by a read of every status register against the model. On release 1.2's RTL
+(``make eco2-bench-release12``, which CI runs) the run fails, and only that run:
+
+.. code-block:: text
+
+   BENCH FAIL SOF_ERRORS (0x011) reads 0x00000003, expected 0x00000000 under mask 0x0000ffff (at 11122.890 ns)
+   BENCH FAIL RELOADS (0x012) reads 0x00000001, expected 0x00000000 under mask 0x0000ffff (at 11186.890 ns)
+   BENCH FAIL GAP_ROWS (0x024) reads 0x00000002, expected 0x00000001 under mask 0x0000ffff (at 11570.890 ns)
+   check 1040-row frames status registers         fail
+   ...
+   BENCH FAIL SOF_ERRORS (0x011) reads 0x00000006, expected 0x00000000 under mask 0x0000ffff (at 19506.890 ns)
+   check 128-row frames status registers          fail
+   BENCH FAIL 9 errors in run offsets
+
+The delivered words still match on release 1.2, since the aligner sends nothing until the reload has set the
+tracker right, so only the counters show the fault. The change under traffic passes on release 1.2 as
+well, because a wrap already loads the length there. On ECO 2's copy all twelve runs pass
+(``make eco2-bench``).
+
+The fix and its review
+======================
+
+``eco/eco2_rtl.patch`` adds the term ``segment_a && at_origin`` to the load enable of ``penultimate_row``,
+the register that holds the frame length less two rows. The term reads registers only, and the add, wrap
+and select of the position loop keep their gates: the cone copy below gives the register a fan-in of its
+own, so the loop's registers only drive more pins. The review of the change (RFA Design Review, ECO 2)
+worked the cases of the issue through the RTL and an ingress-level simulation and found three faults, E5
+to E7: a missing bench patch (fixed), a missing test (fixed by the bench patch above) and, outside the
+change, the delivery of pad words as payload after a FRAME_ROWS change with a backlog in the buffers,
+which stays a listed miss with its condition in the RFA Interface. On the synthesized netlist at SS the new
+cone has 649 ps of setup slack and the loop lost 7.5 ps (550.7 ps left), without wires. The fifteen latency
+points of ECO 2's bench lie within the ECO 1 bound (``make latency-bound-check``).
+
+Cones and spares
+================
+
+``flow/functional_eco_cones.tcl`` (ECO 1's script, now driven by each ECO's register list) walks the fan-in
+of the eleven ``penultimate_row`` registers of the patched netlist: 77 cells and 41 leaf nets.
+``flow/functional_eco.tcl`` copies them into ECO 1's final database and sweeps 47 gates of the old cone.
+After the new cells are legalized with every other cell locked, ``flow/spares.tcl`` places 56 clusters of
+16 spares and a tie cell into free sites, each a site away from its neighbours, and sets them
+``dont_touch``:
+
+.. code-block:: text
+
+   ECO cones: 11 registers, 77 cells, 41 leaf nets
+   Spares: 56 clusters (3 off the grid), 896 cells, 56 tie cells, 100.4 um2, 1.13% of 8879.8 um2 of
+     standard cells, worst register 19.74 um from a cluster
+   ECO: 1029 cells added, 47 removed, 177 nets to route
+
+The 121 nets of the cone and the 56 tie nets lost or had no wires, and were routed in the same session:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 648.     (iteration 0, 11.6 min)
+   [INFO DRT-0199]   Number of violations = 226.     (iteration 1, 11.8 min)
+   [INFO DRT-0199]   Number of violations = 227.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:07:15, elapsed time = 00:26:20, memory = 20803.09 (MB), peak = 23198.75 (MB)
+   ECO: 1029 cells added, 47 removed, 357 nets with new wires
+
+The route took 26 minutes against ECO 1's 23, with five times the starting violations (where they lay was
+not sorted out). No DRT-1231 stop occurred. The log-reading fallback for that stop, which no run had
+ever taken, was taken out of the script: a net named by such a stop is listed in the ECO's reroute file, as
+ECO 1 does for ``net9931``.
+
+Sign-off of ECO 2
+=================
+
+The goals were set from the patch and the spare plan before the run: 1029 cells added, 47 removed, none
+resized or moved, 450 nets rerouted at most (2.5 per net given to the router, as in ECO 1). The first run
+failed ``frozen`` on its clock-tree item, which counts the 56 spare flops as new sinks although their clock
+pins are tied low. They were put under ``[frozen] except`` with the reason, and
+``signoff run signoff/rfa_eco2.toml -j 6 --record`` then gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 258 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  bench        18 of 18 items passed, 857 s
+   PASS  mutants      2 of 2 items passed, 1468 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS rfa_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` proves the final netlist, spares included, against the synthesis of ECO 2's copy, which holds no
+spare. The figures are 1029 cells added, 47 removed, 0 resized, 0 moved and 426 nets rerouted. The
+structure check accepts the spares' open outputs, and the constraints check their tied clock pins, without
+an entry.
+
+The worst slacks before and after, from the sign-off runs of ECO 1 (run 013) and ECO 2, are given in the
+following table (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, ECO 1
+     - Setup, ECO 2
+     - Hold, ECO 1
+     - Hold, ECO 2
+   * - func and capture, SS
+     - +7.9
+     - +7.8
+     - +33.1
+     - +33.1
+   * - func and capture, TT
+     - +123.3
+     - +123.0
+     - +20.0
+     - +20.0
+   * - func and capture, FF
+     - +185.2
+     - +185.6
+     - +10.7
+     - +9.2
+   * - shift, SS
+     - +513.5
+     - +513.5
+     - +33.1
+     - +33.1
+   * - shift, TT
+     - +643.0
+     - +643.0
+     - +20.0
+     - +20.0
+   * - shift, FF
+     - +715.4
+     - +715.4
+     - +10.7
+     - +9.2
+
+The worst setup path is still ``egr_ready`` to ``egr_data[137]``. The worst hold path at FF moved to the
+ingress capture, ``u_ingress.g_capture[1].lane_word[21]`` to ``u_ingress.count_data[85]`` (+9.2 ps), a path
+that the ECO's cells do not touch; the route changed 426 nets, and which of them moved a wire on this path
+was not traced.
+
+The project's scripts on ECO 2's final database gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``check-floorplan``
+     - pass; the spare flops are plain flops by rule
+   * - ``clock-report``
+     - ``clk_line`` 263.6 / 35.7 ps slow, 173.6 / 27.5 ps fast; ``clk_core`` 288.5 / 55.1 ps slow,
+       190.6 / 37.6 ps fast (insertion / skew); 2,818 and 7,401 sinks as before
+   * - ``scan-sim``, ``controller-sim``, ``reset-sim``, ``reset-sim-netlist``
+     - pass (the RTL runs use the released RTL, the netlist runs ECO 2's netlist)
+   * - ``idle-power``
+     - 5.87% in the line-down window (2.243 against 38.244 mW), 5.88% for both mid-frame drops
+   * - ``slvt-share``
+     - 7.00%
+   * - ``utilization``
+     - 48.08% synthesized, 55.39% after the tree, 56.19% final
+   * - ``spare-map``, ``spare-map-case``
+     - pass: 56 clusters, 896 free spares, 1.13% of the cell area, worst register 19.74 um from a complete
+       cluster; the case with four clusters removed fails at 45.60 um
+   * - ``handoff``
+     - views in ``build/handoff_eco2``; the LEF is identical to release 1.2's, byte for byte, and the
+       netlist holds the 952 spare and tie cells
+
+The placement by unit, with the spare clusters in black, is in ``img/014_eco2_units.png``.
