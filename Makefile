@@ -85,8 +85,9 @@ ci-floorplan:
 # beside the flow. Each sign-off run and timing report goes beside the next
 # build step, the last beside the project's scripts on ECO 2's final
 # database, and then come the metal-only trial and the hand-off SDC check,
-# which reads that run's timing. Every step runs even when an earlier one fails, and the target
-# fails if any did. It takes hours and is not part of CI.
+# which reads that run's timing. Every step runs even when an earlier one
+# fails, and the target fails if any did. It takes hours and is not part of
+# CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
