@@ -136,6 +136,26 @@ Hand-off views
 56 tie cells (2,352 lines name a ``spare_`` instance or net in ``rfa.v``), so chip LVS must use release 1.3's
 netlist. What changed for the integrator is given in the RFA Integration Notes, sections 8 and 9.
 
+``make handoff-sdc-check`` on those views read each hand-off SDC once in plain OpenSTA with ``rfa.v``,
+``rfa.spef`` and the kit's Liberty of its corner, and compared it with ECO 2's sign-off run:
+
+.. code-block:: text
+
+   mode     corner      setup   signoff   diff       hold   signoff   diff
+   func     SS         7.9       7.8    0.0       33.1      33.1   -0.0
+   shift    SS       513.5     513.5    0.0       33.1      33.1    0.0
+   capture  SS         7.9       7.8    0.0       33.1      33.1   -0.0
+   func     TT       123.0     123.0    0.0       20.0      20.0   -0.0
+   shift    TT       643.0     643.0   -0.0       20.0      20.0    0.0
+   capture  TT       123.0     123.0    0.0       20.0      20.0   -0.0
+   func     FF       185.6     185.6   -0.0        9.2       9.2   -0.0
+   shift    FF       715.4     715.4   -0.0        9.2       9.2    0.0
+   capture  FF       185.6     185.6   -0.0        9.2       9.2   -0.0
+   PASS: hand-off SDC check (slack in ps)
+
+The SS setup slack prints as 7.9 against 7.8 because the two differ by less than 0.05 ps across a rounding
+step. The diff column is the largest difference at any endpoint, which is 0.0 ps to one decimal.
+
 Open
 ====
 
