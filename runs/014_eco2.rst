@@ -8,6 +8,42 @@ and 1.2 from a clean clone. ECO 2 loads the frame length of the boundary tracker
 (RFA Specification, section 3), so a FRAME_ROWS value that lands while the line is idle at a frame end is
 used from the next frame.
 
+How the build ran
+=================
+
+``make signoff`` no longer fits into one session beside the work on ECO 2, so its two parts ran from two
+commits of one clean clone, in a folder of its own at the pinned 8 threads. ``make signoff-flow`` (the
+release's build) and the synthesis and cones of ECO 1 ran at commit ``4cd0489``, the commit before this
+run's work, while ECO 2 was written. The clone was then brought to the commit that adds ECO 2, which changes
+no file that the release's flow or ECO 1 reads, and the steps of ``make signoff-ecos`` ran there. ECO 2 was
+first built in the working tree on run 013's database of ECO 1, and that build's sign-off run, scripts and
+hand-off views are the ones recorded below.
+
+Releases 1.1 and 1.2 again
+==========================
+
+The clone's release build reproduced run 013's databases bit for bit, as their SHA-1 digests show:
+
+.. code-block:: text
+
+   907396c952ff98c8e149c6bf6d2c5946ccd9a0f8  base/5_2_route.odb
+   d5643006dbce74012c9a5962ecb206b67bace01f  base_eco/5_2_route.odb
+   ae99ca2272a95f2251ebfde925bfb36eddd622d8  base_eco/6_final.odb
+
+``signoff run signoff/rfa.toml -D variant=base_eco -j 8 --record`` gave ``SIGNOFF PASS rfa: 28 passed``,
+and its record left ``runs/signoff.csv`` unchanged. The release's ECO round changed 10 cells in func and 3
+in shift, as in run 013, and ``make eco-report`` gives 7.4 ps of setup at SS and 9.7 ps of hold at FF.
+
+ECO 1, built in the clone by ``flow/functional_eco.tcl`` (ECO 1's script, renamed and driven by the ECO's
+name and lists, with the DRT-1231 fallback taken out), gave the same cone, the same route (132 violations in
+the first iteration, 0 after the sixth, 153 nets with new wires) and the same final database as run 013:
+
+.. code-block:: text
+
+   3333683379c49f3ff5b0e14d92e7c3b6f44a4f2c  eco1/6_final.odb
+
+This is the SHA-1 of the database of release 1.2 on which ECO 2 was built in the working tree.
+
 The failing test
 ================
 
