@@ -114,7 +114,7 @@ signoff:
 
 # Everything after the release's build: its sign-off run, ECO 1, ECO 2, the
 # scripts and the checks. The metal-only trial's route waits for ECO 2's
-# sign-off run, since the two together with the scripts overran the
+# sign-off run, since a route beside two sign-off runs overran the
 # machine's 47 GB once.
 signoff-ecos:
 	status=0; \

@@ -12,7 +12,7 @@ METAL_REGISTER := u_regs.pad_words?0?*
 
 .PHONY: metal-trial metal-trial-start metal-trial-apply metal-trial-finish metal-trial-signoff
 
-metal-trial: FLOW_THREADS := 4
+metal-trial: FLOW_THREADS := 8
 metal-trial: metal-trial-start metal-trial-apply metal-trial-finish
 
 metal-trial-start:
@@ -35,4 +35,4 @@ metal-trial-finish:
 
 metal-trial-signoff:
 	rm -rf $(SIGNOFF_OUT)/metal_trial
-	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,equiv,routing,timing -j 4 --out $(SIGNOFF_OUT)/metal_trial
+	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,equiv,routing,timing -j 8 --out $(SIGNOFF_OUT)/metal_trial
