@@ -596,8 +596,8 @@ metal layers alone (section 9). What changes for the chip is given in the follow
    * - Item
      - Change from release 1.2
    * - Ports, pins, outline, abstract
-     - none. The ECO's sign-off holds ports, pin shapes, pin order and outline to release 1.2's database.
-       The hand-off LEF is compared with release 1.2's in section 8.1.
+     - none. The ECO's sign-off holds ports, pin shapes, pin order and outline to release 1.2's database,
+       and the hand-off LEF is identical to release 1.2's.
    * - Clock trees
      - none. The sign-off holds the tree's cells, places and sinks, with the spare flops, whose clock pins
        are tied low, listed as the only additions.

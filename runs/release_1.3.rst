@@ -12,8 +12,23 @@ Verdicts
 ========
 
 ECO 2's database gave ``SIGNOFF PASS rfa_eco2: 29 passed`` with ``signoff/rfa_eco2.toml --record``,
-which wrote the ``rfa_eco2`` rows of ``runs/signoff.csv``. Every project script passed on ECO 2's final
-database (`Run 014 <014_eco2.rst>`_).
+which wrote the ``rfa_eco2`` rows of ``runs/signoff.csv``, and then the release bars,
+``signoff run signoff/rfa_eco2.toml -j 8 --release``, which allow no open item and compare the figures with
+that file, gave the following verdict in 22 minutes.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 223 s
+   PASS  frozen       7 of 7 items passed, 296 s
+   PASS  slack        63 of 63 items passed, 364 s
+   PASS  clocks       27 of 27 items passed, 1273 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rfa_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project script passed on ECO 2's final database (`Run 014 <014_eco2.rst>`_). Release 1.1's database,
+rebuilt bit for bit in the same run, gave ``SIGNOFF PASS rfa: 28 passed`` with ``signoff/rfa.toml``, and
+release 1.2's database, also rebuilt bit for bit, RELEASE12.
 
 E4 before and after
 ===================
