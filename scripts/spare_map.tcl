@@ -68,20 +68,9 @@ if {[dict size $clusters] == 0} {
   exit 1
 }
 
-# A spare is free while its output is open and every input is on its own
-# cluster's tie net.
-proc is_free {inst cluster} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      return 0
-    }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp "^spare_${cluster}_(lo|hi)\$" [$net getName]])} {
-      return 0
-    }
-  }
-  return 1
-}
+# spare_is_free, from the query script, which only defines its procedures
+# when a design is loaded
+source [file join [file dirname [info script]] spare_query.tcl]
 
 # The mix of a cluster is the sorted list of its masters, tie cells apart.
 set mixes [dict create]
@@ -103,7 +92,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
       incr ties
     } else {
       lappend mix $master
-      incr free [is_free $inst $cluster]
+      incr free [spare_is_free $inst $cluster]
     }
     set box [$inst getBBox]
     if {$x0 eq ""} {
