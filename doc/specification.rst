@@ -1482,8 +1482,8 @@ Besides the testbench, the project runs the checks in the following table with s
        and its worst slack at every port held to the sign-off run within 0.5 ps (``make handoff-sdc-check``)
 
 Sign-off draws mutants of the RTL and requires the testbench to catch 26 of 30 over all modules and 14 of 20
-in control logic. The runs of release 1.1 and of ECO 1 in run 013 each caught 28 and 16, with the same
-survivors. The survivors, and the reason that no test at the ports can see them, are given in the following
+in control logic. The runs of release 1.1 and of ECO 1 in run 013, and of ECO 2 in run 014, each caught 28
+and 16, with the same survivors. The survivors, and the reason that no test at the ports can see them, are given in the following
 table.
 
 .. list-table::
