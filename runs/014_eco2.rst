@@ -43,6 +43,8 @@ the first iteration, 0 after the sixth, 153 nets with new wires) and the same fi
    3333683379c49f3ff5b0e14d92e7c3b6f44a4f2c  eco1/6_final.odb
 
 This is the SHA-1 of the database of release 1.2 on which ECO 2 was built in the working tree.
+``signoff run signoff/rfa_eco1.toml -j 8 --record`` gave ``SIGNOFF PASS rfa_eco1: 29 passed`` on it, and its
+record left ``runs/signoff.csv`` unchanged.
 
 The failing test
 ================

@@ -28,7 +28,8 @@ that file, gave the following verdict in 22 minutes.
 
 Every project script passed on ECO 2's final database (`Run 014 <014_eco2.rst>`_). Release 1.1's database,
 rebuilt bit for bit in the same run, gave ``SIGNOFF PASS rfa: 28 passed`` with ``signoff/rfa.toml``, and
-release 1.2's database, also rebuilt bit for bit, RELEASE12.
+release 1.2's database, also rebuilt bit for bit, gave ``SIGNOFF PASS rfa_eco1: 29 passed`` with
+``signoff/rfa_eco1.toml``.
 
 E4 before and after
 ===================
