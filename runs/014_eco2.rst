@@ -14,10 +14,14 @@ How the build ran
 ``make signoff`` no longer fits into one session beside the work on ECO 2, so its two parts ran from two
 commits of one clean clone, in a folder of its own at the pinned 8 threads. ``make signoff-flow`` (the
 release's build) and the synthesis and cones of ECO 1 ran at commit ``4cd0489``, the commit before this
-run's work, while ECO 2 was written. The clone was then brought to the commit that adds ECO 2, which changes
-no file that the release's flow or ECO 1 reads, and the steps of ``make signoff-ecos`` ran there. ECO 2 was
-first built in the working tree on run 013's database of ECO 1, and that build's sign-off run, scripts and
-hand-off views are the ones recorded below.
+run's work, while ECO 2 was written. The clone was then brought to the commits that add ECO 2 (``df6adb8``
+for ECO 1's build, ``f2c4dfd`` for ECO 2's), which change no file that the release's flow reads and no
+input of ECO 1 but the renamed cone scripts, and the steps of ``make signoff-ecos`` ran there, by hand
+after ECO 1's build, because the order of the target was changed while it ran (below). ECO 2 was first
+built in the working tree on run 013's database of ECO 1, and that build's sign-off runs, scripts and
+hand-off views are the ones recorded below. The clone's ECO 2 database has the same SHA-1 as that build's
+(``e139952c``), so those results hold for it unchanged, and the clone's own sign-off run of ECO 2 and its
+scripts were not run again.
 
 Releases 1.1 and 1.2 again
 ==========================
@@ -215,3 +219,105 @@ The project's scripts on ECO 2's final database gave the following figures.
        netlist holds the 952 spare and tie cells
 
 The placement by unit, with the spare clusters in black, is in ``img/014_eco2_units.png``.
+
+Metal-only trial
+================
+
+A metal-only change was rehearsed on ECO 2's final database in the scratch variant ``eco2_metal_trial``,
+which no release reads (``make metal-trial``, ``flow/metal_trial.tcl``). The script takes a control register
+with setup margin, ``u_regs.pad_words[0]`` on ``clk_cfg``, asks ``scripts/spare_query.tcl`` for the two
+nearest free spare inverters, puts them in series on the register's ``D`` net, clears their ``dont_touch``
+and routes only the changed nets again. No cell is created, moved or removed, and fill stays:
+
+.. code-block:: text
+
+   METAL: u_regs.pad_words[0]$_SDFFE_PN1P_ D setup slack 3330.6 ps before the change
+   METAL: spares spare_52_1 and spare_52_0
+   METAL: nets routed again: _12271_ spare_52_lo metal_trial_pair metal_trial_d
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:07:22, elapsed time = 00:17:43, memory = 22488.61 (MB), peak = 24846.98 (MB)
+
+Four nets lost their wires, and the router's passes over the whole block took 18 minutes. A first attempt of
+the trial in the working tree, beside two sign-off runs and ECO 1's route in the clone, was killed by the
+kernel for want of memory (47 GB), so ``make signoff`` runs the trial only after ECO 2's sign-off run.
+
+``signoff run signoff/rfa_metal_trial.toml --only frozen,equiv,routing,timing -j 8`` passed every check it
+ran, with ``[frozen]`` keeping ``base_layers`` (the same cells in the same places, fill too) and ``logic``
+(only the inverter pair differs), and ports, pins, pin order and outline:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 82 s
+   PASS  frozen       6 of 6 items passed, 114 s
+   PASS  slack        63 of 63 items passed, 205 s
+   PASS  routing      5 of 5 items passed, 351 s
+   PASS  clocks       27 of 27 items passed, 583 s
+   SIGNOFF PARTIAL rfa_metal_trial (not signed off): 11 passed; not run: lock, design, bench, ...
+
+Its figures are 0 cells added, removed, resized or moved, and 32 nets rerouted (the four changed nets and
+neighbours that the router moved). Worst setup went from +7.8 to +7.4 ps at SS and worst hold from +9.2 to
++10.2 ps at FF, on paths away from the register, whose own setup slack is 3.3 ns; which rerouted net moved
+them was not traced. The run is the starting point of the first metal-only ECO: a fix lists its spares by
+query, rewires them by a script of this form, and is signed off with ``base_layers`` and ``logic`` (or
+``logic`` left out for a change of function) in its ``[frozen]`` table. The checks that the trial left out
+(bench, DRC, LVS, power and the rest) are for a real change, which also needs its GDS (``make do-gds`` in
+its variant).
+
+Databases of the three releases
+===============================
+
+``make signoff-digests`` gives the SHA-1 of the routed and final databases. The release's, ECO 1's and
+ECO 2's equal those of the earlier builds (run 013 and the working tree):
+
+.. code-block:: text
+
+   907396c952ff98c8e149c6bf6d2c5946ccd9a0f8  base/5_2_route.odb      release 1.1, routed
+   ae99ca2272a95f2251ebfde925bfb36eddd622d8  base_eco/6_final.odb    release 1.1
+   3333683379c49f3ff5b0e14d92e7c3b6f44a4f2c  eco1/6_final.odb        release 1.2
+   e139952c8ab34082f014d3ad4a7b1738b27a953d  eco2/6_final.odb        release 1.3
+
+Time of each part
+=================
+
+The parts of the build took the times in the following table, at 8 threads, with other runs beside them
+(the working tree's ECO 2 build and sign-off, and CI).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Release 1.1: synthesis, floorplan, placement and tree
+     - 20 min
+   * - Release 1.1: global and detailed route
+     - 8 and 69 min
+   * - Release 1.1: finishing, ECO round, global and detailed route again, finishing
+     - 6, 8, 10, 76 (8 of them held) and 6 min, so 3 h 23 min in all
+   * - Release 1.1 sign-off run, beside ECO 1's build
+     - 24 min
+   * - ECO 1 build (cone copy, route 29 min, finishing)
+     - 44 min
+   * - ECO 1 sign-off run, beside ECO 2's build
+     - 18 min
+   * - ECO 2 build (cone copy, spares, route 26 min in the working tree and 19 in the clone, finishing)
+     - 37 min in the working tree, 28 min in the clone
+   * - ECO 2 sign-off run with the record, and the scripts beside it
+     - 37 and 41 min
+   * - ECO 2 release bars
+     - 22 min
+   * - Hand-off SDC check
+     - 10 min
+   * - Metal-only trial and its sign-off
+     - 35 min (route 18 min, finishing, sign-off of the four groups 10 min)
+
+The whole chain takes about six and a half hours when its parts run one after another, and about five and a
+half with the sign-off runs beside the next build, as the target runs them. The time goes into detailed
+routing (two full routes of the release, 145 minutes, and an incremental route of 19 to 30 minutes for each
+ECO and for the trial, because the router's passes cover the whole block however few nets change) and into
+the sign-off runs (18 to 37 minutes each). It no longer ends well inside one session beside the work that
+produces a change, so the release's build ran while ECO 2 was written.

@@ -16,8 +16,12 @@ at every frame start, also after a frame that ended while the line was idle (RFA
 clusters of 16 spare cells stand in free sites, so that a later fix can be made in metal alone (RFA
 Specification, section 13.5, and RFA Integration Notes, section 9). `signoff run signoff/rfa_eco2.toml`
 gave SIGNOFF PASS (29 checks passing, the frozen layout and the equivalence with the patched synthesis among
-them), and every project script passes on ECO 2's final database. Release 1.2 (ECO 1) and release 1.1 stay
-as they were, and run 014 rebuilt both from a clean clone (`runs/014_eco2.rst`). `signoff/pending` is empty.
+them), `--release` gave SIGNOFF PASS (30 checks, the record included), and every project script passes on
+ECO 2's final database. Run 014 rebuilt release 1.1, release 1.2 and ECO 2 from a clean clone with the same
+database SHA-1 digests as the earlier builds, and `signoff/rfa.toml` and `signoff/rfa_eco1.toml` gave
+SIGNOFF PASS on them again. The release's build and the ECOs' steps ran from two commits of that clone, not
+as one `make signoff` of one commit, because the whole chain takes about five and a half hours
+(`runs/014_eco2.rst`). `signoff/pending` is empty.
 The RTL and testbench stay as released (`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches
 in `eco/` (`runs/release_1.3.rst`).
 
@@ -119,7 +123,8 @@ an hour for a full detailed route).
 ECO 2 (release 1.3) fixed E4 by the same cone scripts, driven by its own register list, after a testbench
 change that fails on release 1.2 and passes on ECO 2, and placed 896 spare cells and 56 tie cells in free
 sites, every register within 20 um of a complete cluster, without moving a released cell. A metal-only
-change with two of the spare inverters is rehearsed in a scratch variant (`make metal-trial`).
+change with two of the spare inverters, rehearsed in a scratch variant (`make metal-trial`), passes
+sign-off's frozen check with the base layers and the logic kept, equivalence, routing and timing.
 
 Open: outside the operating range (more than 10 pad words, or fewer than 2 OTUC columns) the latency
 exceeds 24 cycles, as the RFA Specification, section 12.3, states with its formula. A change of the frame
