@@ -218,8 +218,9 @@ a FRAME_ROWS change landing while the line is idle at a frame end, mid-frame, in
 reload and during the three-disagreement count; a write of the value already held; two writes within one
 frame; a value below 64; a line loss; a flush and a reset of each domain with a change still in transfer;
 an access in the first cycle after each reset; and the timing of the new cone at the slow corner. A
-simulation of the ingress alone, which checks every row written against the decoder's frames, passed the
-E4 cases on the ECO 2 copy and failed them on the ECO 1 copy (up to 41 bad rows and two SOF_ERRORS). The
+scratch simulation of the ingress alone, not kept in the repository, which checks every row written against
+the decoder's frames, passed the E4 cases on the ECO 2 copy and failed them on the ECO 1 copy (up to 41 bad
+rows and two SOF_ERRORS). The
 resets and the first access after each were worked through the RTL by reading only. The new term is one
 gate on the enable of the frame-length register and adds no gate to the add, wrap and select of the
 position loop. The loop registers' outputs carry more load, which cost 7.5 ps of slack on the synthesized

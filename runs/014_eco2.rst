@@ -321,3 +321,21 @@ routing (two full routes of the release, 145 minutes, and an incremental route o
 ECO and for the trial, because the router's passes cover the whole block however few nets change) and into
 the sign-off runs (18 to 37 minutes each). It no longer ends well inside one session beside the work that
 produces a change, so the release's build ran while ECO 2 was written.
+
+Not checked
+===========
+
+- ``make signoff`` did not run as one command of one commit. The release's build ran at ``4cd0489`` and the
+  ECOs' steps at later commits of the same clone. While ECO 1's build ran, the order of ``signoff-ecos`` was
+  changed so that the metal-only trial waits for ECO 2's sign-off run, and the remaining steps were run by
+  hand in the new order. ECO 2's sign-off runs, scripts, hand-off views and hand-off SDC check ran on the
+  working tree's ECO 2 database, whose SHA-1 the clone's equals. They were not repeated on the clone's copy.
+- The working tree's ECO 2 build held the clone's second detailed route of the release for 8 minutes (the
+  process stopped and continued), so that the two routes never shared the memory.
+- Finding E7 was worked by hand and not simulated, and no bench run changes the frame map with a backlog in
+  the buffers.
+- The 1.5 ps loss of hold at FF (to +9.2 ps on an ingress capture path) and the setup and hold changes of the
+  metal-only trial were not traced to a wire. Where the 648 first-iteration violations of ECO 2's route lay
+  was not sorted out.
+- ``reset-sim`` and ``controller-sim`` on the RTL ran on the released RTL, their netlist runs on ECO 2's
+  netlist.
