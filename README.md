@@ -94,7 +94,7 @@ CI runs `.ci/run`, which checks the tools and calls `make ci`.
 | `tb/` | reference model and self-checking testbench |
 | `eco/` | ECO 1 and ECO 2: the RTL and testbench patches, and the design files of the patched copies |
 | `constraints/` | SDCs for `func`, `shift`, `capture` and the flow |
-| `flow/` | OpenROAD-flow-scripts settings, hook scripts and the ECO rounds |
+| `flow/` | OpenROAD-flow-scripts settings, hook scripts, the ECO rounds, the functional ECO and spare-cell scripts, and the metal-only trial |
 | `scripts/` | the project's own checks, reports and hand-off generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes with the controller programming note, review table |
