@@ -15,7 +15,7 @@ How the build ran
 commits of one clean clone, in a folder of its own at the pinned 8 threads. ``make signoff-flow`` (the
 release's build) and the synthesis and cones of ECO 1 ran at commit ``4cd0489``, the commit before this
 run's work, while ECO 2 was written. The clone was then brought to the commits that add ECO 2 (``df6adb8``
-for ECO 1's build, ``f2c4dfd`` for ECO 2's), which change no file that the release's flow reads and no
+for ECO 1's build, ``f2c4dfd`` for ECO 2's, ``07b85da`` for the metal-only trial), which change no file that the release's flow reads and no
 input of ECO 1 but the renamed cone scripts, and the steps of ``make signoff-ecos`` ran there, by hand
 after ECO 1's build, because the order of the target was changed while it ran (below). ECO 2 was first
 built in the working tree on run 013's database of ECO 1, and that build's sign-off runs, scripts and
