@@ -11,7 +11,7 @@ used from the next frame.
 How the build ran
 =================
 
-``make signoff`` no longer fits into one session beside the work on ECO 2, so its two parts ran from two
+``make signoff`` no longer fits into one session beside the work on ECO 2, so its two parts ran from successive
 commits of one clean clone, in a folder of its own at the pinned 8 threads. ``make signoff-flow`` (the
 release's build) and the synthesis and cones of ECO 1 ran at commit ``4cd0489``, the commit before this
 run's work, while ECO 2 was written. The clone was then brought to the commits that add ECO 2 (``df6adb8``
