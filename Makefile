@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/metal_trial.mk
 include scripts/latency.mk
 

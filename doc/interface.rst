@@ -656,19 +656,13 @@ Where it says that the order is free, either outcome is correct, and a testbench
    * - An access in the first cycle after a reset ends
      - A cfg access is served. A status read of a fast domain answers 0 until its configuration has landed.
        Ingress words are dropped until the flush and the configuration transfer are complete.
-   * - A change of CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS under traffic
-     - When the core transfer lands, the core pipeline restarts. Partial words are discarded, a presented word
-       that has not transferred is withdrawn, and the aligner searches again. The line takes a new FRAME_ROWS
-       at its first frame start after its own transfer lands. The line and core transfers land at unrelated
-       times, and their order is free.
-   * - A change of FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS with rows of the old frame map in the buffers
-     - The core restarts with the new map and reads the buffered rows of old frames with it. Words of old
-       frames read after the restart can leave with the new map and with no counter showing it, for
-       example the pad words of a 64-row frame after a change to 128 rows. For a clean change the host
-       holds ``egr_ready`` high for at least one frame before the write, or writes while the line is down
-       (RFA Design Review, E7).
-   * - A FRAME_ROWS transfer landing in the cycle of a line frame start
-     - The new length applies to the frame that starts there or to the next one. The order is free.
+   * - A change of CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS, under traffic or with rows in the buffers
+     - The line takes the new map first and then writes no row until the core has it. Until the core
+       transfer lands, the core goes on reading the buffered rows with the old map. When it lands, the core
+       pipeline restarts and the buffers are flushed at both ends: partial words and buffered rows are
+       discarded, a presented word that has not transferred is withdrawn, and the aligner searches again in
+       the frames written after the flush, which the line tracks with the new FRAME_ROWS. No row is read
+       with a map other than the one it was written under.
    * - A change of LINE_GATE_HOLD or CORE_GATE_HOLD
      - The new value is used from the next load of the hold counter after the transfer lands, with no restart.
    * - ``egr_ready`` falling with a word presented and more in flight

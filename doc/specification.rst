@@ -160,13 +160,15 @@ controller and feed the gated branches. The cfg domain has no controller, and it
      - port
      - controller configuration chain (at-speed bits A and B)
 
-In functional mode the pulse gate is open. In test mode it is closed except for one capture window. The
+In functional mode the pulse gate is open. Its enable flop is loaded high on every PLL edge, and the asserted
+domain reset opens the gate directly, so the first PLL edge of a reset passes whatever the flop powers up
+with. In test mode the gate is closed except for one capture window. The
 controller synchronizes ``scan_en`` to its PLL clock with two flops. When the synchronized value falls and the
 at-speed bit of the controller is set, the pulse gate opens for two PLL cycles. Counting from the first PLL
 edge that samples ``scan_en`` low, the fourth edge is the launch pulse and the fifth the capture pulse. The
 gate then stays closed until ``scan_en`` rises and falls again. The synchronizer and window flops have no
-reset and are not scanned. They settle within three PLL edges, because ``test_mode`` low forces the gate open
-and ``scan_en`` high clears the window.
+reset and are not scanned. They settle within three PLL edges, because ``test_mode`` low forces the enable
+high and ``scan_en`` high clears the window.
 
 Both mux inputs are low whenever a mux select changes, because the tester holds ``tck_scan`` low while
 ``scan_en`` switches and the pulse gate is closed at that time. The switch therefore makes no pulse or
@@ -396,6 +398,15 @@ columns 6 and 7 are removed (they hold all the stuff words and two of the pad wo
 and the five pad words in columns 1 to 5 of row 127 go as well, which leaves 768 - 7 = 761 payload words
 (74.3% of the frame). An OTUC_COLUMNS of 0 or above 8 is used as 8.
 
+The frame map is CONTROL (the client mode), FRAME_ROWS, PAD_WORDS and OTUC_COLUMNS. A write that changes
+one of them is sent to the line first and to the core after it. From its landing at the line until the core
+has landed the same map, the line writes no row and counts no dropped row, while the core goes on reading
+the rows already buffered and forms them with the old map. The landing at the core restarts the core
+pipeline and flushes the buffers at both ends as a core reset does (section 10.2), so no row written under
+one map is read with another. Writing resumes at the first ``ing_sof`` after the flush with the new frame
+length, and the first row carries the gap tag. A counter clear that reaches the line while it waits takes
+effect when writing resumes.
+
 7 Stuff and padding remover with gearbox
 ========================================
 
@@ -497,17 +508,20 @@ core counters and the core copy of the configuration. The core side starts the f
 the line drop words, zero its write pointer and unlock its tracker. The reader resumes at row 0 once the
 handshake and the configuration transfer to the core are complete. The line counters are kept.
 
-A cfg reset returns the registers of the port to its reset value and holds ``cfg_ack`` low. Both fast domains
-see it through a synchronizer, return their configuration copies to the defaults and stop their traffic, so
-the line drops words and unlocks its tracker, and the core reads no row. When the reset ends, the defaults
-are sent to both domains, and the first transfer to the core restarts its pipeline. The line and core
-counters are kept.
+A cfg reset returns the registers of the port to their reset values and holds ``cfg_ack`` and ``cfg_rdata``
+low. Both fast domains see it through a synchronizer and stop their traffic, so the line drops words and
+unlocks its tracker, and the core reads no row. Their copies of the gate hold and the counter clear return
+to the defaults, while their copies of the frame map keep the map in force, so the words already in the core
+pipeline are completed with the map that read their rows. When the reset ends, the defaults are sent as a
+frame-map change (section 6): first to the line, then to the core, whose landing restarts its pipeline and
+flushes the buffers. The line and core counters are kept.
 
 10.2 Flush handshake
 --------------------
 
-A reset of either fast domain empties the buffers at both ends by a four-phase handshake in each direction.
-The side that was reset raises its flush request with the reset and holds it after the reset ends. The
+A reset of either fast domain, and the landing of a frame map at the core (section 6), empty the buffers at
+both ends by a four-phase handshake in each direction. The side that was reset, or the core at a map
+landing, raises its flush request and holds it after the reset ends. The
 partner, on seeing the request, stops (the writer drops words, the reader reads nothing), zeroes its pointer
 and raises its acknowledge. The requester then drops its request, and the partner drops its acknowledge.
 Neither side moves its pointer until no handshake is active in either direction and neither side is in
@@ -528,7 +542,8 @@ holds the value and is carried by the next transfer. After a line or core reset,
 sent to that domain again, and after a cfg reset the defaults are sent to both. Until that transfer lands the
 traffic of the domain stays off and its root gate is held open, so that its configuration registers get the
 edges they need even with the line down. A status read of a domain answers 0 from the start of its reset
-until the transfer lands.
+until the transfer lands. A transfer that carries a frame map to the core waits until the line has taken
+the same values, and no transfer to the line starts while such a transfer to the core is under way.
 
 10.4 Ports in reset
 -------------------
@@ -548,17 +563,18 @@ in the following table.
      - words dropped until the flush and the configuration transfer complete, then written from the next
        ``ing_sof``
      - words dropped until the flush completes, then written from the next ``ing_sof``
-     - words dropped until the defaults land, then written from the next ``ing_sof``
+     - words dropped until the defaults have landed at the core and the flush completes, then written from
+       the next ``ing_sof``
    * - ``egr_*``
      - the presented word is withdrawn by the restart, and ``egr_valid`` stays low until new frames are
        aligned
      - ``egr_valid``, ``egr_sof`` and ``egr_client`` low from the first ``clk_core`` edge of the reset
-     - words already in the pipeline may leave, a word still presented when the defaults land is withdrawn by
-       the restart
+     - words already in the pipeline may leave, each formed with the frame map in force before the reset; a
+       word still presented when the defaults land at the core is withdrawn by the restart
    * - ``cfg_*``
-     - served, line status reads 0
-     - served, core status reads 0
-     - ``cfg_ack`` and ``cfg_rdata`` low, a request waits
+     - served, a line status read answers 0, or the snapshot for a read that the reset meets
+     - served, a core status read answers 0, or the snapshot for a read that the reset meets
+     - ``cfg_ack`` and ``cfg_rdata`` low from the first ``clk_cfg`` edge of the reset, a request waits
    * - ``scan_*``
      - not affected
      - not affected
@@ -570,8 +586,10 @@ in the following table.
 During line loss the host keeps all clocks running so that the DSP can reacquire, so idle power is saved by
 the root gates. Standard-cell power with the line down must be at most 15% of full load on the sustained 400G
 workload. The enable of each gate is registered on the free branch beside the gate. The value registered after
-edge E decides whether edge E+1 reaches the gated branch, and the enable registers reset to open. The terms
-that open each gate are listed in the following table.
+edge E decides whether edge E+1 reaches the gated branch. The asserted domain reset opens the gate directly,
+beside the enable register, so the first edge of a reset reaches the gated registers even when the gate was
+closed, and the enable registers reset to open. The terms that open each gate are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1

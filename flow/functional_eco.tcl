@@ -10,7 +10,8 @@
 # to route again, and ECO_SPARES, when not empty, is a script that adds spare
 # cells after the new cells are placed. The script writes 5_route.odb and, in
 # ECO_REPORT, the names of the cells it removed and added and the nets it
-# routed again. New cells and nets take ECO_NAME as their prefix.
+# routed again. New cells and nets take ECO_NAME as their prefix, except new
+# registers, which keep their names from the patched netlist.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_name $::env(ECO_NAME)
@@ -24,13 +25,37 @@ proc is_boundary {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|TAPCELL|FILLER)} [$master getName]]
 }
 
-# The database keeps the netlist's bus brackets escaped.
+# The database keeps the netlist's bus brackets escaped. A register whose
+# reset or enable the patch changes gets another Yosys cell-type suffix
+# ($_SDFF_PP0_ and the like), so it is also looked up by its name without
+# the suffix.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc base_name {name} {
+  return [regsub {\$.*$} [string map {\\[ [ \\] ]} $name] {}]
+}
+
+set base_names [dict create]
 proc find_inst {name} {
-  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  if {[dict size $::base_names] == 0} {
+    foreach candidate [$::block getInsts] {
+      dict lappend ::base_names [base_name [$candidate getName]] $candidate
+    }
+  }
+  set matches {}
+  if {[dict exists $::base_names [base_name $name]]} {
+    set matches [dict get $::base_names [base_name $name]]
+  }
+  if {[llength $matches] != 1} {
     error "ECO: no instance $name in the start database"
   }
-  return $inst
+  return [lindex $matches 0]
 }
 
 # Places and wires of the released database, for the checks at the end
@@ -91,6 +116,14 @@ foreach cell $eco_cells {
 # Cells of the cones
 # ============================================================================
 
+if {![info exists eco_new_clocks]} {
+  set eco_new_clocks {}
+}
+set new_registers [dict create]
+foreach clock $eco_new_clocks {
+  dict set new_registers [lindex $clock 0] 1
+}
+
 set added {}
 foreach cell $eco_cells {
   lassign $cell cell_name master_name connections
@@ -98,7 +131,12 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master "${eco_name}_cell[string trim $cell_name _]"]
+  if {[dict exists $new_registers $cell_name]} {
+    set inst_name [escaped $cell_name]
+  } else {
+    set inst_name "${eco_name}_cell[string trim $cell_name _]"
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
   foreach {pin net_name} $connections {
     [$inst findITerm $pin] connect [dict get $nets $net_name]
   }
@@ -247,6 +285,34 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# A new register takes the clock net of the nearest register that shares
+# its clock in the patched netlist, so it hangs on a leaf of the released
+# tree.
+foreach clock $eco_new_clocks {
+  lassign $clock register_name siblings
+  set inst     [$block findInst [escaped $register_name]]
+  lassign [$inst getLocation] x y
+  set nearest  ""
+  set distance 0
+  foreach sibling_name $siblings {
+    if {[catch {find_inst $sibling_name} sibling]} {
+      continue
+    }
+    lassign [$sibling getLocation] sibling_x sibling_y
+    set sibling_distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+    if {$nearest eq "" || $sibling_distance < $distance} {
+      set nearest  $sibling
+      set distance $sibling_distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "ECO: no register of the start database shares the clock of $register_name"
+  }
+  set clock_net [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  puts "ECO: new register $register_name clocked from [$clock_net getName] beside [$nearest getName]"
+}
 
 if {$::env(ECO_SPARES) ne ""} {
   source $::env(ECO_SPARES)

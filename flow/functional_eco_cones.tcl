@@ -7,7 +7,10 @@
 # ECO_REGISTERS holds instance patterns of the registers whose next state
 # the patch changes, ECO_NETLIST the patched netlist and ECO_CONES the Tcl
 # file written for flow/functional_eco.tcl. A cone ends at register, macro
-# and clock-gate outputs and at input ports.
+# and clock-gate outputs and at input ports. ECO_PINS, when set, adds
+# INSTANCE:PIN inputs of other cells (clock-gate enables), and
+# ECO_NEW_REGISTERS names registers that the patch adds: they join the
+# cones, and their clock pins are left for functional_eco.tcl to connect.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -34,12 +37,65 @@ set cone_nets    [dict create]
 set leaves       [dict create]
 set targets      {}
 set pending_nets {}
+set new_clocks   {}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# New registers and the registers that share their clock net
+set new_registers [dict create]
+foreach pattern [env_list ECO_NEW_REGISTERS] {
+  set cells [get_cells $pattern]
+  if {[llength $cells] == 0} {
+    error "ECO cones: no new register matches $pattern"
+  }
+  foreach register $cells {
+    dict set new_registers [get_full_name $register] 1
+    lappend pending_nets [get_nets -of_objects [get_pins -of_objects $register -filter "direction == output"]]
+  }
+}
+dict for {name flag} $new_registers {
+  set clock_pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+  set siblings  {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]] && ![dict exists $new_registers $cell_name]} {
+      lappend siblings $cell_name
+    }
+  }
+  if {[llength $siblings] == 0} {
+    error "ECO cones: the clock of new register $name reaches no other register"
+  }
+  lappend new_clocks [list $name $siblings]
+}
 
 foreach pattern $::env(ECO_REGISTERS) {
   foreach register [get_cells $pattern] {
+    if {[dict exists $new_registers [get_full_name $register]]} {
+      continue
+    }
     set d_pin [get_pins -of_objects $register -filter "lib_pin_name == D"]
     set net   [get_nets -of_objects $d_pin]
     lappend targets [list [get_full_name $register] D [get_full_name $net]]
+    lappend pending_nets $net
+  }
+}
+
+foreach entry [env_list ECO_PINS] {
+  lassign [split $entry :] pattern pin_name
+  set cells [get_cells $pattern]
+  if {[llength $cells] == 0} {
+    error "ECO cones: no cell matches $pattern"
+  }
+  foreach cell $cells {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+    set net [get_nets -of_objects $pin]
+    lappend targets [list [get_full_name $cell] $pin_name [get_full_name $net]]
     lappend pending_nets $net
   }
 }
@@ -68,7 +124,8 @@ while {[llength $pending_nets] > 0} {
   }
   set driver [lindex $drivers 0]
   set cell   [get_cells -of_objects $driver]
-  if {[is_boundary $cell]} {
+  set new    [dict exists $new_registers [get_full_name $cell]]
+  if {[is_boundary $cell] && !$new} {
     dict set leaves $net_name [list pin [get_full_name $cell] [get_property $driver lib_pin_name]]
     continue
   }
@@ -76,6 +133,9 @@ while {[llength $pending_nets] > 0} {
   dict set cone_nets $net_name 1
   set connections {}
   foreach pin [get_pins -of_objects $cell] {
+    if {$new && [get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
     set pin_net [get_nets -quiet -of_objects $pin]
     if {[llength $pin_net] == 0} {
       error "ECO cones: pin [get_full_name $pin] is not connected"
@@ -109,6 +169,13 @@ dict for {net leaf} $leaves {
   puts $cone_file "  [list [list $net $leaf]]"
 }
 puts $cone_file "}"
+if {[llength $new_clocks] > 0} {
+  puts $cone_file "set eco_new_clocks {"
+  foreach clock $new_clocks {
+    puts $cone_file "  [list $clock]"
+  }
+  puts $cone_file "}"
+}
 close $cone_file
 
 puts "ECO cones: [llength $targets] registers, [llength $cone_cells] cells, [dict size $leaves] leaf nets"

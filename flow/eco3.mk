@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# eco3.mk
+# Functional ECO 3 on ECO 2's database
+# ----------------------------------------------------------------------------
+
+# Included after flow/eco2.mk. ECO 3's copy holds the patches of ECO 1 and
+# ECO 2 and its own, is synthesized with the frozen settings, and its
+# changed register cones are copied into ECO 2's final database by the same
+# scripts as the earlier ECOs.
+ECO3_SRC            := build/eco3/src
+ECO3_PATCHES        := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_tb.patch
+ECO3_CONFIG         := signoff/rfa_eco3.toml
+ECO3_SYNTH_VARIANT  := eco3_synth
+ECO3_VARIANT        ?= eco3
+ECO3_START_VARIANT  ?= $(ECO2_VARIANT)
+ECO3_START          := $(FLOW_WORK)/results/asap7/rfa/$(ECO3_START_VARIANT)/6_final.odb
+ECO3_SYNTH_RESULTS  := $(FLOW_WORK)/results/asap7/rfa/$(ECO3_SYNTH_VARIANT)
+ECO3_RESULTS        := $(FLOW_WORK)/results/asap7/rfa/$(ECO3_VARIANT)
+ECO3_LOGS           := $(FLOW_WORK)/logs/asap7/rfa/$(ECO3_VARIANT)
+ECO3_RTL_FILES       = $(addprefix $(CURDIR)/$(ECO3_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+.PHONY: eco3-src eco3-bench eco3-bench-release13 eco3-synth
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+eco3-src:
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb $(ECO3_SRC)
+	for patch in $(ECO3_PATCHES); do \
+	  patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+eco3-bench: eco3-src
+	rm -rf $(SIGNOFF_OUT)/eco3_bench
+	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco3_bench
+
+# ============================================================================
+# Synthesis of the patched copy
+# ============================================================================
+
+# Synthesis reads a copy of its own, with the RTL patches only, so that a
+# bench run that rebuilds the bench copy cannot change its sources.
+ECO3_SYNTH_SRC   := build/eco3/synth_src
+ECO3_RTL_PATCHES := eco/rtl.patch eco/eco2_rtl.patch eco/eco3_rtl.patch
+ECO3_SYNTH_FILES  = $(addprefix $(CURDIR)/$(ECO3_SYNTH_SRC)/,$(shell python3 -c "import json; print(' '.join(f.replace('build/eco3/src/', '') for f in json.load(open('eco/eco3_design.json'))['files']))"))
+
+eco3-synth:
+	rm -rf $(ECO3_SYNTH_SRC)
+	mkdir -p $(ECO3_SYNTH_SRC)
+	cp -r rtl $(ECO3_SYNTH_SRC)
+	for patch in $(ECO3_RTL_PATCHES); do \
+	  patch -d $(ECO3_SYNTH_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rm -rf $(ECO3_SYNTH_RESULTS) $(FLOW_WORK)/logs/asap7/rfa/$(ECO3_SYNTH_VARIANT) \
+	  $(FLOW_WORK)/objects/asap7/rfa/$(ECO3_SYNTH_VARIANT) $(FLOW_WORK)/reports/asap7/rfa/$(ECO3_SYNTH_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO3_SYNTH_VARIANT) VERILOG_FILES="$(ECO3_SYNTH_FILES)" synth
+
+# ============================================================================
+# Changed cones
+# ============================================================================
+
+# Registers whose next state the patch changes: the configuration links and
+# their transfer order, the fast side of the status links, which loses its
+# reset, and the core's flush handshake. The root gates and pulse gates get
+# new enable logic, and the frame-map hold adds six registers. equiv proves
+# every other register unchanged against the patched netlist.
+ECO3_REGISTERS := u_regs.u_line_config.* u_regs.u_core_config.* \
+                  u_regs.line_pending* u_regs.core_pending* u_regs.core_map_changed* \
+                  u_regs.line_clear_pending* u_regs.line_clear_toggle* \
+                  u_regs.core_clear_pending* u_regs.core_clear_toggle* \
+                  u_regs.u_line_status.u_request_sync.* u_regs.u_line_status.taking* \
+                  u_regs.u_line_status.ack* u_regs.u_line_status.index_fast* \
+                  u_regs.u_core_status.u_request_sync.* u_regs.u_core_status.taking* \
+                  u_regs.u_core_status.ack* u_regs.u_core_status.index_fast* \
+                  u_lane_buffers.core_request* u_lane_buffers.core_pending* u_lane_buffers.core_ack* \
+                  u_lane_buffers.core_gray_zero* u_lane_buffers.core_restart_age*
+ECO3_PINS      := u_clocking.u_gate_line.u_icg:ENA u_clocking.u_gate_core_pipe.u_icg:ENA \
+                  u_clocking.u_gate_core_egress.u_icg:ENA u_clocking.u_gate_cfg.u_icg:ENA \
+                  u_clocking.u_controller_line.u_pulse_gate.u_icg:ENA \
+                  u_clocking.u_controller_core.u_pulse_gate.u_icg:ENA
+ECO3_NEW       := u_regs.core_map_toggle* u_regs.core_map_seen* u_regs.core_map_in_flight* \
+                  u_regs.u_core_map_sync.* u_regs.u_line_config.config_copy[20]*
+ECO3_CONES     := build/eco3/cones.tcl
+
+.PHONY: eco3-cones
+
+eco3-cones:
+	rm -f $(ECO3_CONES)
+	mkdir -p $(dir $(ECO3_CONES))
+	$(ORFS) FLOW_VARIANT=$(ECO3_SYNTH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco_cones.tcl RUN_LOG_NAME_STEM=eco3_cones \
+	  ECO_REGISTERS='$(ECO3_REGISTERS)' ECO_PINS='$(ECO3_PINS)' ECO_NEW_REGISTERS='$(ECO3_NEW)' \
+	  ECO_NETLIST=$(ECO3_SYNTH_RESULTS)/1_2_yosys.v ECO_CONES=$(CURDIR)/$(ECO3_CONES)
+	test -s $(ECO3_CONES)
+
+# ============================================================================
+# ECO on ECO 2's database
+# ============================================================================
+
+ECO3_REPORT := $(ECO3_RESULTS)/eco3_changes.txt
+
+.PHONY: eco3 eco3-start eco3-apply eco3-finish eco3-report
+
+eco3: eco3-start eco3-apply eco3-finish
+
+eco3-start:
+	test -s $(ECO3_START)
+	rm -rf $(ECO3_RESULTS) $(ECO3_LOGS) $(FLOW_WORK)/reports/asap7/rfa/$(ECO3_VARIANT) \
+	  $(FLOW_WORK)/objects/asap7/rfa/$(ECO3_VARIANT)
+	mkdir -p $(ECO3_RESULTS)
+	cp $(addprefix $(dir $(ECO3_START)),$(ECO_CARRIED)) $(ECO3_RESULTS)
+	cp $(ECO3_SYNTH_RESULTS)/1_2_yosys.v $(ECO3_SYNTH_RESULTS)/1_2_yosys.sdc $(ECO3_RESULTS)
+	cp $(ECO3_START) $(ECO3_RESULTS)/eco3_start.odb
+	cp $(dir $(ECO3_START))/6_final.sdc $(ECO3_RESULTS)/eco3_start.sdc
+	cp $(dir $(ECO3_START))/6_final.sdc $(ECO3_RESULTS)/5_route.sdc
+
+eco3-apply: eco3-cones
+	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco3 \
+	  ECO_NAME=eco3 ECO_CONES=$(CURDIR)/$(ECO3_CONES) ECO_REROUTE=$(CURDIR)/flow/eco3_reroute.txt \
+	  ECO_SPARES= ECO_REPORT=$(ECO3_REPORT)
+	test -s $(ECO3_RESULTS)/5_route.odb
+
+eco3-finish:
+	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) do-gds
+
+# Timing of every mode on the ECO's final database, from flow/eco.tcl
+eco3-report:
+	for mode in $(ECO_MODES); do \
+	  $(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RFA_ROOT=$(CURDIR) \
+	    ECO_MODE=$$mode ECO_INPUT=$(ECO3_RESULTS)/6_final.odb ECO_OUTPUT=$(ECO3_RESULTS)/eco_report_$$mode.odb \
+	    ECO_REPORT_ONLY=1 RUN_LOG_NAME_STEM=eco_report_$$mode || exit 1; \
+	done
+	grep -h "^ECO " $(addprefix $(ECO3_LOGS)/eco_report_,$(addsuffix .log,$(ECO_MODES)))

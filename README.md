@@ -21,7 +21,7 @@ ECO 2's final database. Run 014 rebuilt release 1.1, release 1.2 and ECO 2 from 
 database SHA-1 digests as the earlier builds, and `signoff/rfa.toml` and `signoff/rfa_eco1.toml` gave
 SIGNOFF PASS on them again. The release's build and the ECOs' steps ran from successive commits of that clone, not
 as one `make signoff` of one commit, because the whole chain takes about five and a half hours
-(`runs/014_eco2.rst`). `signoff/pending` is empty.
+(`runs/014_eco2.rst`). The pending list `tb/pending` holds no open item.
 The RTL and testbench stay as released (`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches
 in `eco/` (`runs/release_1.3.rst`).
 
