@@ -422,7 +422,10 @@ activity, as shown in the following table.
 ----------------------
 
 CONFIG_STATUS (0x007) shows the configuration transfers and the reset state of the fast domains, as shown in
-the following table.
+the following table. A write sets the pending bit of each domain to which the register map (section 5.1)
+sends the register. A COUNTER_CLEAR write sets the bit of each domain whose clear bit is written 1. A
+write that changes the frame map (CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS) sets both bits, since the
+map goes to the line before the core (RFA Specification, section 6).
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +458,8 @@ the following table.
      - the core is in reset, or its configuration has not landed since its reset
 
 COUNTER_CLEAR (0x008) clears the counters and sticky bits of a fast domain, as shown in the following table.
-The clear acts when its transfer lands, which CONFIG_STATUS shows.
+The clear acts when its transfer lands, which CONFIG_STATUS shows. A line clear that lands while the line
+waits for the core during a frame-map change acts when writing resumes.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +536,8 @@ counter wraps.
      - [15:0]
      - RO
      - 0
-     - row positions passed while dropping after an overflow
+     - row positions passed while dropping after an overflow; a position counts when its first word is dropped,
+       so a row cut short by a reload or by the line stopping counts
    * - 0x014
      - ROWS_WRITTEN
      - [31:0]
@@ -654,8 +659,9 @@ Where it says that the order is free, either outcome is correct, and a testbench
      - ``cfg_ack`` falls with the reset. If ``cfg_req`` is still high when the reset ends, the access is served
        again from the start.
    * - An access in the first cycle after a reset ends
-     - A cfg access is served. A status read of a fast domain answers 0 until its configuration has landed.
-       Ingress words are dropped until the flush and the configuration transfer are complete.
+     - A cfg access is served. After a reset of a fast domain, a status read of that domain answers 0 until its
+       configuration has landed. After a cfg reset, a status read answers the counters, which a cfg reset
+       keeps. Ingress words are dropped until the flush and the configuration transfer are complete.
    * - A change of CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS, under traffic or with rows in the buffers
      - The line takes the new map first and then writes no row until the core has it. Until the core
        transfer lands, the core goes on reading the buffered rows with the old map. When it lands, the core

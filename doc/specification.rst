@@ -310,7 +310,8 @@ outputs) and its tags appear one ``clk_core_pipe`` edge later.
 The decoder cannot be stalled. A row may start, with its first word written, only if wr_ptr - rd_ptr is at
 most 127 at that moment, counting the row being started. Otherwise the writer drops words up to the next
 frame start (``pos`` returning to 0, or a reload), sets the sticky overflow flag, counts in DROPPED_ROWS each
-row position passed while dropping, and tags the first row written after the gap. Words dropped during a
+row position passed while dropping, and tags the first row written after the gap. A row position counts when
+its first word is dropped, so a row cut short by a reload or by the line stopping counts too. Words dropped during a
 flush or while the line configuration is not valid are not counted. The core ends the cut frame at the gap
 row, discards partial words and keeps checking the alignment (section 5.4).
 
@@ -337,10 +338,14 @@ While out of frame, the aligner captures the window of line rows 0 and 1 of a fr
 first-row tag) and tests ``ALIGN_OFFSETS`` consecutive offsets per cycle for the 64-bit FAW, from offset 0
 upwards. A search therefore takes 512 / ``ALIGN_OFFSETS`` core cycles (32, 16 or 8 cycles for 16, 32 or 64
 offsets), plus the comparison pipeline. The lowest matching offset is taken, and CORE_STATUS
-shows it from then on. A search without a match waits for the next frame.
+shows it from then on. A search without a match waits for the next frame. A search keeps the search unit
+busy for up to 512 / ``ALIGN_OFFSETS`` + 2 core cycles (34 at ``ALIGN_OFFSETS`` 16), less when it matches
+early. A frame whose rows 0 and 1 reach the aligner in that time is not searched, and the search takes the
+next frame that starts after it. This happens when a reload starts a frame a few rows after another frame
+start.
 
 In frame is declared when the aligned row 0 of the next frame holds the FAW at the same X. A miss there
-starts a new search. Output starts at the first frame start after in frame is declared, and its first row
+starts a new search, which takes rows 0 and 1 of the next frame. Output starts at the first frame start after in frame is declared, and its first row
 carries ``al_sync``. From a clean stream, acquisition takes two to three frames. At the defaults a frame lasts
 1024 / 7.5 = 136.5 line cycles (145 ns), so acquisition takes about 290 to 440 ns. The shortest frame
 (64 rows at eight words per cycle) lasts 64 line cycles (68 ns), which still holds a whole search of
@@ -350,7 +355,12 @@ carries ``al_sync``. From a clean stream, acquisition takes two to three frames.
 -----------------------------
 
 While in frame, the FAW is checked at X in the aligned row 0 of each frame. Four consecutive misses declare
-out of frame, count in OOF_EVENTS, stop the output at once and start a new search. A restart (section 10)
+out of frame, count in OOF_EVENTS, stop the output and start a new search, which takes rows 0 and 1 of the
+next frame. A search can therefore start from the frame after the one whose check was the fourth miss. The
+check follows the rotate by one stage, so aligned rows 0 and 1 of that frame have left the aligner when out of
+frame is declared. Up to two client words of that frame can still leave (the last partial gearbox word of the
+frame before and aligned row 0), and the partial gearbox word that they leave behind is discarded, and
+counted in DISCARDED_WORDS, at the next ``gb_sync``. A restart (section 10)
 also returns the aligner to search but is not counted as an out-of-frame event.
 
 5.4 Gap rows
@@ -717,6 +727,10 @@ release 1.1 and for ECO 1, which loads the Gray copy of the write pointer on the
    * - **Fixed time**
      - **15.32**
      - **14.26**
+
+A row that arrives while the core pipeline root gate is closed is read one core cycle later, because the gate
+enable is registered (section 11). The words that such a row releases take up to one core cycle more than the
+fixed time, 15.26 cycles with ECO 1.
 
 The aligner forms aligned row r only when line row r+1 arrives, so a client word is released by the line row
 after the aligned row that holds its last payload word. The wait runs from the capture of the word to the
