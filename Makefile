@@ -41,26 +41,32 @@ mutants:
 # Continuous integration
 # ============================================================================
 
+# ECO 3's controller case runs with the chains of the placed base design,
+# which ECO 3 keeps.
+CI_ECO3_CHECKS := status-link-sim status-link-sim-release13 controller-sim-resets-low \
+                  ECO3_SIM_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+
 # The flow stops after detailed placement, since keep-outs and pin sides
 # hold only for a legal placement; the checks read that database.
 CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: ci ci-flow ci-early ci-floorplan
 
-# The testbench checks, ECO 2's bench and the flow share nothing, so they
-# run side by side. ECO 2's copy holds ECO 1's patches, and ECO 1's own
-# bench runs in make signoff. ECO 2's bench first runs on release 1.2's
-# RTL, where it must fail, and then on ECO 2's.
+# The testbench checks, ECO 3's bench and the flow share nothing, so they
+# run side by side. ECO 3's copy holds the patches of ECO 1 and ECO 2, whose
+# own benches run in make signoff. ECO 3's bench first runs on release
+# 1.3's RTL, where it must fail, and then on ECO 3's. The status link and
+# controller checks of ECO 3 follow, each also on the input it must fail.
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
-	$(MAKE) eco2-bench-release12 eco2-bench > build/ci_eco2_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) eco3-bench-release13 eco3-bench > build/ci_eco3_bench.log 2>&1 & eco=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$eco; eco_status=$$?; \
-	cat build/ci_mutants.log build/ci_eco2_bench.log; \
+	cat build/ci_mutants.log build/ci_eco3_bench.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
-	$(MAKE) ci-early ci-floorplan latency-bound-check
+	$(MAKE) ci-early ci-floorplan latency-bound-check $(CI_ECO3_CHECKS)
 
 # CI pins its own thread counts, so that its runs repeat.
 ci-flow: FLOW_THREADS := 8
@@ -82,11 +88,12 @@ ci-floorplan:
 
 # From a clean checkout to GDS through the ECO rounds, which is release
 # 1.1, then ECO 1 on its final database (release 1.2), then ECO 2 with the
-# spare cells on ECO 1's (release 1.3). The patched copies are synthesized
-# beside the flow. Each sign-off run and timing report goes beside the next
-# build step, the last beside the project's scripts on ECO 2's final
-# database, and then come the metal-only trial and the hand-off SDC check,
-# which reads that run's timing. Every step runs even when an earlier one
+# spare cells on ECO 1's (release 1.3), then ECO 3 on ECO 2's (release
+# 1.4). The patched copies are synthesized beside the flow. Each sign-off
+# run and timing report goes beside the next build step, the last beside
+# the project's scripts on ECO 3's final database, and then come the
+# metal-only trial on ECO 2's database and the hand-off SDC check, which
+# reads ECO 3's sign-off run. Every step runs even when an earlier one
 # fails, and the target fails if any did. It takes hours and is not part of
 # CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
@@ -99,24 +106,29 @@ ECO1_SIGNED    := SIGNED_VARIANT=$(ECO1_VARIANT) HANDOFF_DIR=$(CURDIR)/build/han
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1_full
 ECO2_SIGNED    := SIGNED_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco2 \
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco2_full
+ECO3_SIGNED    := SIGNED_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco3 \
+                  HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco3_full \
+                  HANDOFF_SDC_FILES="$(HANDOFF_SDC_FILES_ECO3)" ECO3_SIM_NETLIST=$(ECO3_RESULTS)/6_final.v
+ECO3_SCRIPTS   := $(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS)) spare-map spare-map-case \
+                  status-link-sim status-link-sim-release13 controller-sim-resets-low
 
 .PHONY: signoff signoff-ecos signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
-        eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run
+        eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run eco3-flow eco3-signoff-run
 
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) eco1-synth eco1-cones eco2-synth eco2-cones > build/eco_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) eco1-synth eco1-cones eco2-synth eco2-cones eco3-synth eco3-cones > build/eco_synth.log 2>&1 & synth=$$!; \
 	$(MAKE) signoff-flow || status=1; \
 	wait $$synth || status=1; \
 	cat build/eco_synth.log; \
 	$(MAKE) signoff-ecos || status=1; \
 	exit $$status
 
-# Everything after the release's build: its sign-off run, ECO 1, ECO 2, the
-# scripts and the checks. The metal-only trial's route waits for ECO 2's
-# sign-off run, since a route beside two sign-off runs overran the
-# machine's 47 GB once.
+# Everything after the release's build: its sign-off run, ECO 1, ECO 2,
+# ECO 3, the scripts and the checks. The metal-only trial's route waits for
+# ECO 3's sign-off run, since a route beside two sign-off runs overran the
+# machine's 47 GB once. ECO 2's benches run beside ECO 3's build.
 signoff-ecos:
 	status=0; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
@@ -131,16 +143,24 @@ signoff-ecos:
 	wait $$run || status=1; \
 	wait $$report || status=1; \
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
+	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
-	$(MAKE) signoff-scripts $(ECO2_SIGNED) SIGNED_SCRIPTS="$(SIGNED_SCRIPTS) spare-map spare-map-case" \
-	  > build/eco2_scripts.log 2>&1 & scripts=$$!; \
-	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 || status=1; \
+	$(MAKE) eco2-bench-release12 eco2-bench > build/eco2_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) eco3-flow || status=1; \
+	wait $$run || status=1; \
+	wait $$report || status=1; \
+	wait $$bench || status=1; \
+	cat build/eco2_report.log build/eco2_bench.log build/eco2_signoff_run.log; \
+	$(MAKE) eco3-report > build/eco3_report.log 2>&1 & report=$$!; \
+	$(MAKE) signoff-scripts $(ECO3_SIGNED) SIGNED_SCRIPTS="$(ECO3_SCRIPTS)" \
+	  > build/eco3_scripts.log 2>&1 & scripts=$$!; \
+	$(MAKE) eco3-signoff-run > build/eco3_signoff_run.log 2>&1 || status=1; \
 	$(MAKE) metal-trial metal-trial-signoff > build/metal_trial.log 2>&1 & trial=$$!; \
 	wait $$report || status=1; \
 	wait $$scripts || status=1; \
-	$(MAKE) signoff-handoff-check $(ECO2_SIGNED) || status=1; \
+	$(MAKE) signoff-handoff-check $(ECO3_SIGNED) || status=1; \
 	wait $$trial || status=1; \
-	cat build/eco2_report.log build/eco2_scripts.log build/eco2_signoff_run.log build/metal_trial.log; \
+	cat build/eco3_report.log build/eco3_scripts.log build/eco3_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-digests || status=1; \
 	exit $$status
 
@@ -169,6 +189,14 @@ eco2-signoff-run:
 	rm -rf $(SIGNOFF_OUT)/eco2_full
 	$(SIGNOFF) run $(ECO2_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco2_full
 
+eco3-flow: FLOW_THREADS := 8
+eco3-flow:
+	$(MAKE) eco3 FLOW_THREADS=$(FLOW_THREADS)
+
+eco3-signoff-run:
+	rm -rf $(SIGNOFF_OUT)/eco3_full
+	$(SIGNOFF) run $(ECO3_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco3_full
+
 signoff-scripts:
 	status=0; \
 	for target in $(SIGNED_SCRIPTS); do \
@@ -185,7 +213,7 @@ signoff-handoff-check:
 # SHA-1 of the routed and final databases of each release
 DIGEST_FILES := $(FLOW_WORK)/results/asap7/rfa/$(FLOW_VARIANT)/5_2_route.odb \
                 $(FLOW_WORK)/results/asap7/rfa/$(ECO_VARIANT)/6_final.odb \
-                $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.odb
+                $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_final.odb
 
 signoff-digests:
 	sha1sum $(DIGEST_FILES) | tee build/digests.txt

@@ -51,9 +51,10 @@ set_output_delay {*}$scan_arrival -min 0.0    $outputs
 # Resets
 # ============================================================================
 
-# test_mode bypasses the reset synchronizers, and the tester changes the reset
-# ports only between patterns. Bound them by one tck_scan period and drop
-# their hold and removal checks.
+# test_mode bypasses the reset synchronizers, so each reset port acts on its
+# domain as an ordinary pattern input. The tester changes the reset ports
+# only in shift cycles, with the other pattern inputs. Bound them by one
+# tck_scan period and drop their hold and removal checks.
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {rst_line_n rst_core_n rst_cfg_n}]
 set_false_path -hold                        -from [get_ports {rst_line_n rst_core_n rst_cfg_n}]
 

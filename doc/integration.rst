@@ -61,10 +61,8 @@ The block relies on the chip for the conditions in the following list.
 - The three reset ports are asserted asynchronously, with any width and in any order. Their release is
   synchronized inside the block. Each domain may be reset alone (RFA Specification, section 10).
 - In functional mode ``test_mode`` and ``scan_en`` are held low. In test mode the pins follow section 6.
-- The fall of ``scan_en`` arrives at the pin as one monotonic edge. Each controller launches on the fourth
-  PLL edge, counting the first edge that samples the fall as the first, so the fall must reach the scan flops
-  within about three PLL cycles (3.0 ns at ``clk_core``) of reaching the controllers. The ``scan_en`` tree
-  inside the block is built to meet this.
+- The fall of ``scan_en`` arrives at the pin as one monotonic edge. The bounds inside the block that depend
+  on it are given in section 4.1.
 - The decoder sends frames that are a whole number of rows of eight words, and FRAME_ROWS, PAD_WORDS and
   OTUC_COLUMNS are programmed to its frame format before traffic is expected. The latency limit of 24 core
   cycles holds within the operating range of the RFA Specification, section 12.3 (PAD_WORDS 0 to 10 and
@@ -78,6 +76,47 @@ The block relies on the chip for the conditions in the following list.
   6, and RFA Design Review, E7).
 - The static IR drop of the chip grid up to the M9 pins of the block is budgeted at chip level. It adds to
   the drop inside the block, whose limit is given in the RFA Specification, section 13.4.
+
+4.1 Fall of scan_en
+-------------------
+
+The fall of ``scan_en`` ends the shift and starts the at-speed capture. The first stage of each controller's
+``scan_en`` synchronizer takes the fall on some edge E1 of its PLL clock, and the pulse gate passes edges E1+3
+(launch) and E1+4 (capture). The fall must therefore reach the ``SE`` pin of every scan flop and clock gate
+of a fast domain before the launch edge at that domain's registers. The bound counts from the change at the
+pin and takes no credit for the delay to the synchronizer or for the insertion delay behind the controller,
+so it is three PLL periods less the setup uncertainty. The cfg domain and chain 31 capture on a ``tck_scan``
+pulse, which comes at the start of a tester cycle at the earliest, while the fall is applied up to 4.0 ns
+into the cycle before. The bounds are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Loads of ``scan_en``
+     - Derivation
+     - Bound
+   * - line domain
+     - 3 x 1064 ps - 32 ps
+     - 3160 ps
+   * - core domain
+     - 3 x 1000 ps - 30 ps
+     - 2970 ps
+   * - cfg domain and chain 31
+     - 10000 ps - 4000 ps - 300 ps
+     - 5700 ps
+   * - first stage of each controller's synchronizer
+     - one PLL period, as every crossing
+     - 1064 ps, 1000 ps
+
+The flow's SDC bounds every path from ``scan_en`` by 2.0 ns, below the bounds of the three domains, so the
+``scan_en`` tree inside the block is built to meet them. The capture mode of sign-off holds it to all four
+(``constraints/rfa_capture_eco3.sdc``), as do the hand-off capture SDCs written from that file. In that mode
+the controller muxes are held on their PLL inputs at their select pins, so that ``scan_en`` itself is timed.
+The sign-off of releases 1.1 to 1.3 held ``scan_en`` at 0 in capture and did not time it. On the clock-tree
+database of the base flow, with parasitics estimated from the placement, the worst slack of these paths at
+SS was 2.17 ns in the line domain, 2.02 ns in the core domain, 5.00 ns in the cfg domain and 0.42 ns at the
+synchronizers. ECO 3's routed database has not been timed yet.
 
 5 Hand-off views
 ================
@@ -271,8 +310,8 @@ table.
      - not used
    * - ``rst_line_n``, ``rst_core_n``, ``rst_cfg_n``
      - high after reset
-     - static
-     - static
+     - high, or a pattern value
+     - held
    * - ``scan_in[31:0]``
      - not used
      - chain data
@@ -283,8 +322,13 @@ table.
      - static pattern values
 
 In test mode the reset synchronizers are bypassed, so each reset port acts directly on its domain as an
-ordinary input of the pattern. The sequence of section 6.5 holds the three reset ports low through the whole
-of test mode.
+ordinary input of the pattern. Every register outside the synchronizers takes its domain reset synchronously
+(RFA Specification, section 15), so a reset port held low through a capture makes each register with a reset
+load its reset value at both pulses, and no fault in the logic in front of it can be seen. The sequence of
+section 6.5 therefore holds the three reset ports high through shift and capture. A pattern that tests the
+reset logic may set a reset port low, but it changes the port only in the shift cycles and holds it through
+the capture. The reset ports are low while ``test_mode`` changes, which makes the switch of the cfg mux
+harmless and lets each domain leave test mode through its synchronizer (section 6.5).
 
 6.2 Chains
 ----------
@@ -418,8 +462,9 @@ whose bit is clear gets no clock and keeps its loaded state.
 
 Every tester cycle lasts 10 ns. In a cycle with a pulse, ``tck_scan`` rises at 0 ns and falls at 5 ns. The
 tester applies its inputs at 2 ns, inside the window of 0 to 4.0 ns after the rise that the constraints
-allow, and strobes the outputs at 8 ns, after they have settled 4.0 ns before the next rise. ``scan_en``,
-``test_mode`` and the reset ports change only in a cycle without a pulse.
+allow, and strobes the outputs at 8 ns, after they have settled 4.0 ns before the next rise. ``scan_en`` and
+``test_mode`` change only in a cycle without a pulse. The reset ports change at 2 ns, with ``scan_in``, in
+the shift cycles of a pattern, or in the cycles without a pulse that enter and leave test mode.
 
 6.5 Pattern sequence
 --------------------
@@ -465,8 +510,8 @@ as given in the following table, where the cycles are counted from the rise of `
      - low
      - falls at 2 ns
      - held
-     - functional inputs take their pattern values at 2 ns, then the launch and capture pulses of each
-       enabled controller
+     - functional inputs other than the reset ports take their pattern values at 2 ns, then the launch and
+       capture pulses of each enabled controller
    * - L + 2
      - low
      - 0
@@ -478,6 +523,9 @@ as given in the following table, where the cycles are counted from the rise of `
      - held
      - functional outputs strobed at 8 ns
 
+A reset port that a pattern changes takes its new value at 2 ns of a shift cycle (1 to L), like
+``scan_in``, and is held from cycle L + 1 to the next cycle 0.
+
 The next pattern starts with its cycle 0. ``scan_en`` falls 7 ns after the last shift pulse has fallen, with
 ``tck_scan`` low. Each enabled controller samples the fall with a two-stage synchronizer on its PLL clock and
 gives its launch pulse on the fourth PLL edge, counting the first edge that samples ``scan_en`` low as the
@@ -486,26 +534,31 @@ first, and its capture pulse on the fifth. The capture pulse ends at most 5.5 PL
 L + 1. Cycle L + 2 is margin. The cfg capture pulse of cycle L + 3 comes 18 ns after the fall, and
 ``scan_en`` rises again 30 ns after its fall.
 
-Test mode is entered from functional mode in two cycles without a pulse. The reset ports fall at 2 ns of the
-first, and ``test_mode`` rises at 2 ns of the second, which is followed by cycle 0 of the first pattern. After
-the last pattern, one more load with zeros on ``scan_in[31]`` unloads it, so that the fall of ``scan_en`` at
-its end starts no capture. Two cycles later ``test_mode`` falls, and two cycles after that the reset ports
-rise and each domain leaves reset through its synchronizer. While ``test_mode`` changes, the cfg mux moves
-between ``clk_cfg`` and ``tck_scan``, which are unrelated, so the cfg domain may take a partial pulse. The cfg
-reset, held low, makes this harmless.
+Test mode is entered from functional mode in three cycles without a pulse. The reset ports fall at 2 ns of
+the first, ``test_mode`` rises at 2 ns of the second, and the reset ports rise at 2 ns of the third, which is
+followed by cycle 0 of the first pattern. After the last pattern, one more load with zeros on
+``scan_in[31]`` unloads it, so that the fall of ``scan_en`` at its end starts no capture. Two cycles later the
+reset ports fall, two cycles after that ``test_mode`` falls, and two cycles after that the reset ports rise
+and each domain leaves reset through its synchronizer. While ``test_mode`` changes, the cfg mux moves between
+``clk_cfg`` and ``tck_scan``, which are unrelated, so the cfg domain may take a partial pulse. The cfg reset,
+held low, makes this harmless.
 
 6.6 Root and lane gates in capture
 ----------------------------------
 
 Each root clock gate has its ``SE`` on ``scan_en``, so it passes every ``tck_scan`` pulse in shift. In capture
 ``SE`` is 0 and the gate passes a PLL pulse only if its enable register, a scan flop on the free branch beside
-the gate, holds 1 while the clock is low before that pulse. The value loaded by the shift therefore decides
-the launch pulse, and the value that the launch pulse clocks into the enable register decides the capture
-pulse. With the domain's reset port held low, the enable register loads 1 at the launch pulse, so the capture
-pulse always reaches the gated branch. The cfg root gate works the same way on the ``tck_scan`` pulse. The
+the gate, holds 1 while the clock is low before that pulse. With the reset ports high, the enable registers
+are logic that the patterns control. The value loaded by the shift decides the launch pulse, and the value
+that the enable logic computes at the launch pulse decides the capture pulse. While a domain's reset hold
+counter is not 0, every enable register of the domain computes 1. An asserted domain reset opens the root
+gates of its domain directly, so a pattern that holds a reset port low passes both pulses to every gated
+branch of that domain. The cfg root gate works the same way on the ``tck_scan`` pulse. The
 lane capture gates of the ingress are enabled by ``ing_valid[i]`` directly, so lane i's data registers take
 both pulses when ``ing_valid[i]`` is 1 in capture and none when it is 0. The ATPG treats every gate as
 ordinary logic. The SRAMs are not scanned, and their read paths are timed at full rate in capture mode.
+With the reset ports high, the SRAM ports work in capture as in functional mode, so the registers that take
+read data capture contents that no pattern sets, and the ATPG must treat the macro outputs as unknown.
 
 6.7 What the block guarantees
 -----------------------------
@@ -530,6 +583,7 @@ The guarantees hold only if the tester does none of the following:
 - give a ``tck_scan`` pulse in cycles L + 1 and L + 2, where the cfg domain would change while the fast
   domains capture
 - change ``test_mode`` during a pattern, or while any reset port is high
+- change a reset port in cycles L + 1 to L + 3 or in cycle 0 of a pattern
 - let a PLL clock stop or change its period from cycle L - 1 to the end of cycle L + 2
 - change a functional input between cycle L + 1 and the next cycle 0
 
@@ -537,16 +591,46 @@ The guarantees hold only if the tester does none of the following:
 ------------------------------
 
 ``make controller-sim`` runs the sequence of sections 6.4 and 6.5 cycle by cycle in a zero-delay Icarus
-simulation, once on the RTL and once on a netlist, with L taken from the chain list of that netlist. It runs
-24 patterns, six for each setting of bits A and B, with a cfg capture pulse in eight of them. To place the
-fall of ``scan_en`` at six phases of each PLL clock and its rise at six others, one low phase of each PLL
-clock is lengthened in the middle of the shift and in cycle L + 3, where no controller counts edges. It checks every edge of each
-domain clock against an edge of its source, the pulse counts in each shift and capture, the pulse spacing and
-width, the quiet of every domain clock within 2 ns of each ``scan_en`` change, and the bits of chain 31 at the
-strobes, and it checks functional clocking before and after test mode. The data on chains 0 to 30 is all
-zeros or all ones, and the functional inputs are held at 0. The runs on the RTL and on the final netlists of
-runs 008, 010 and 012 passed. It does not cover path delays, synchronizer metastability, the reset ports held high in
-test mode, or any value of the captured data.
+simulation, once on the RTL and once on a netlist, with L taken from the chain list of that netlist, and
+``make controller-sim-eco3`` does the same on ECO 3's copy. It runs 24 patterns, six for each setting of
+bits A and B, with a cfg capture pulse in eight of them. To place the fall of ``scan_en`` at six phases of
+each PLL clock and its rise at six others, one low phase of each PLL clock is lengthened in the middle of the
+shift and in cycle L + 3, where no controller counts edges. It checks every edge of each domain clock against
+an edge of its source, the pulse counts in each shift and capture, the pulse spacing and width, the quiet of
+every domain clock within 2 ns of each ``scan_en`` change, and the bits of chain 31 at the strobes, and it
+checks functional clocking before and after test mode. The data on chains 0 to 30 is all zeros or all ones,
+and the functional inputs other than the reset ports are held at 0.
+
+The simulation also checks that the capture pulses reach the logic in front of registers with a synchronous
+reset. The RTL holds no chains, so the load of the shift is stood in for by writing registers of
+``u_clocking`` after the last shift edge, as given in the following table. After each capture, each counter
+must have counted down once for each pulse of its free clock, and each gated branch must have taken every
+pulse of its free clock if its enable register was loaded with 1, or every pulse but the launch pulse if it
+was loaded with 0. In a netlist the script finds each bit of these registers by name, and the polarity of
+each bit is taken during the functional reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Registers
+     - Reset value
+     - Loaded
+   * - ``line_reset_count``, ``core_reset_count``, ``cfg_reset_count``
+     - 4
+     - 7 or 3
+   * - ``line_enable``, ``core_pipe_enable``, ``core_egress_enable``, ``cfg_enable``
+     - 1
+     - 0 or 1
+
+``make controller-sim-resets-low`` runs the sequence of releases 1.1 to 1.3, with the reset ports held low
+through test mode, on ECO 3's RTL. It passes only if this check fails and no other does. With the sequence
+above, the runs on the RTL of release 1.1, of release 1.3 and of ECO 3's copy passed, as did those on the
+synthesized netlists of release 1.1 and of ECO 3's copy and on the stitched netlist of the base flow after
+clock tree synthesis. The sequence of releases 1.1 to 1.3 failed the check on ECO 3's RTL and on the
+synthesized netlist of release 1.1. No final netlist has been run with this sequence. The simulation does not
+cover path delays, synchronizer metastability, a reset port that a pattern sets low, or any other value of
+the captured data.
 
 7 Release 1.2
 =============

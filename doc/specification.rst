@@ -1352,6 +1352,15 @@ The flops left out of the chains are the reset synchronizers, the ``scan_en`` sy
 of the controllers, and the two at-speed bits, which form chain 31. The SRAM contents are not
 scanned.
 
+In both test modes ``test_mode`` bypasses the reset synchronizers, so each reset port drives its domain reset
+directly and is an ordinary input of a pattern. In shift every scan flop takes its ``SI`` input whatever its
+reset logic computes. In capture an asserted domain reset makes every register of the domain that has a reset
+load its reset value at both pulses, and opens every root gate of the domain (section 10.1), so no fault in
+the logic in front of those registers can be seen. The patterns therefore hold the reset ports high through
+shift and capture, and a pattern that tests the reset logic changes a reset port only in shift cycles (RFA
+Integration Notes, section 6.5). The flops of the reset synchronizers are reset from the port and hold 1
+while it is high, and the bypass keeps them off the domain resets.
+
 Chains 0 to 30 hold at most 31 x 450 = 13,950 flops. A domain of n flops needs n / 450 chains rounded up, and
 the sum over the three domains must not exceed 31. The flow uses all 31 ports and shares them out so that the
 chains are of nearly equal length. Each chain is ordered in bands from south to north with an even number of

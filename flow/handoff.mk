@@ -15,6 +15,13 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES   := func shift capture
 
+# The mode SDC of each hand-off mode, as MODE:FILE. From ECO 3 on, capture
+# has a file of its own: HANDOFF_SDC_FILES="$(HANDOFF_SDC_FILES_ECO3)".
+HANDOFF_SDC_FILES      ?= func:constraints/rfa_func.sdc shift:constraints/rfa_shift.sdc \
+                          capture:constraints/rfa_capture.sdc
+HANDOFF_SDC_FILES_ECO3 := func:constraints/rfa_func.sdc shift:constraints/rfa_shift.sdc \
+                          capture:constraints/rfa_capture_eco3.sdc
+
 # Sign-off corners, each with the kit's Liberty set of the flow
 HANDOFF_SDC_CORNERS := SS:WC TT:TC FF:BC
 
@@ -79,8 +86,10 @@ handoff-sdc:
 	  corner=$${pair%:*}; kit=$${pair#*:}; \
 	  $(HANDOFF_LIBRARIES); \
 	  for mode in $(HANDOFF_MODES); do \
+	    source=$$(printf '%s\n' $(HANDOFF_SDC_FILES) | sed -n "s/^$$mode://p"); \
+	    test -n "$$source" || { echo "FAIL: HANDOFF_SDC_FILES names no SDC for mode $$mode"; exit 1; }; \
 	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIBRARIES="$$libraries" \
-	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/rfa_$${mode}_$${corner,,}.sdc \
+	    HANDOFF_SOURCE_SDC=$$source HANDOFF_SDC_OUT=$(HANDOFF_DIR)/rfa_$${mode}_$${corner,,}.sdc \
 	      $(HANDOFF_SESSION) $(CURDIR)/scripts/handoff_sdc.tcl || exit 1; \
 	  done; \
 	done

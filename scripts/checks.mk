@@ -10,16 +10,101 @@ SIM_NETLIST ?= build/flow/results/asap7/rfa/base/1_2_yosys.v
 # Simulations
 # ============================================================================
 
-.PHONY: controller-sim reset-sim reset-sim-netlist
+.PHONY: controller-sim controller-sim-eco3 controller-sim-resets-low reset-sim reset-sim-netlist
 
 controller-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/controller_sim.sh $(SIM_NETLIST)
+
+# ECO 3's RTL, on a copy of its own with the RTL patches, so that a rebuild
+# of the bench copy cannot change it under a run. The design list is ECO 3's
+# with the folder replaced.
+ECO3_SIM_SRC     ?= build/controllersim/eco3_src
+ECO3_SIM_NETLIST ?= $(ECO3_SYNTH_RESULTS)/1_2_yosys.v
+ECO3_SIM_CHAINS  ?= $(dir $(ECO3_START))scan_chains.txt
+ECO3_SIM_WORK    ?= build/controllersim/eco3
+ECO3_SIM         := FLOW_HOME=$(FLOW_HOME) CONTROLLER_SIM_DESIGN=$(ECO3_SIM_SRC)/design.json \
+                    CONTROLLER_SIM_CHAINS=$(ECO3_SIM_CHAINS)
+
+.PHONY: controller-sim-eco3-src
+
+controller-sim-eco3-src:
+	rm -rf $(ECO3_SIM_SRC)
+	mkdir -p $(ECO3_SIM_SRC)
+	cp -r rtl $(ECO3_SIM_SRC)
+	for patch in $(ECO3_RTL_PATCHES); do \
+	  patch -d $(ECO3_SIM_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c "import json, sys; design = json.load(open('eco/eco3_design.json')); \
+	  design['files'] = [name.replace('build/eco3/src/', '$(ECO3_SIM_SRC)/') for name in design['files']]; \
+	  json.dump(design, open('$(ECO3_SIM_SRC)/design.json', 'w'), indent=2)"
+
+# On ECO 3's RTL and on its synthesized netlist until the ECO's final
+# netlist exists, with the chains of the database that the ECO starts from.
+# CONTROLLER_SIM_TARGETS=rtl leaves the netlist out and says so.
+controller-sim-eco3: controller-sim-eco3-src
+	$(ECO3_SIM) CONTROLLER_SIM_WORK=$(ECO3_SIM_WORK) scripts/controller_sim.sh $(ECO3_SIM_NETLIST)
+
+# The sequence of releases 1.1 to 1.3, with the reset ports held low through
+# test mode, on ECO 3's RTL. Every capture pulse then loads the reset values,
+# so the check of the reset hold counters and gate enables must fail, and
+# nothing else may.
+CONTROLLER_CASE_WORK ?= build/controllersim/resets_low
+
+controller-sim-resets-low: controller-sim-eco3-src
+	mkdir -p $(CONTROLLER_CASE_WORK)
+	sed -f tests/cases/controller_resets_held_low.sed tests/controller_tb.sv > $(CONTROLLER_CASE_WORK)/controller_tb.sv
+	@output=$$($(ECO3_SIM) CONTROLLER_SIM_BENCH=$(CONTROLLER_CASE_WORK)/controller_tb.sv CONTROLLER_SIM_TARGETS=rtl \
+	  CONTROLLER_SIM_WORK=$(CONTROLLER_CASE_WORK) scripts/controller_sim.sh 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^CONTROLLER (FAIL|SIM)" | head -8; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the controller simulation passed with the resets held low"; exit 1; fi; \
+	if ! echo "$$output" | grep -q "_reset_count is 4 after capture"; then \
+	  echo "FAIL: the controller simulation failed for another reason with the resets held low"; exit 1; fi; \
+	if echo "$$output" | grep "^CONTROLLER FAIL at" | grep -v -e "_reset_count is 4 after capture" \
+	     -e "rising edges in capture .* with u_clocking\.[a-z_]*_enable loaded 0$$" | grep -q .; then \
+	  echo "FAIL: the controller simulation failed other checks too with the resets held low"; exit 1; fi; \
+	echo "PASS: the controller simulation fails with the resets held low"
 
 reset-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_sim.sh
 
 reset-sim-netlist:
 	FLOW_HOME=$(FLOW_HOME) RESET_SIM_WORK=build/resetsim/netlist scripts/reset_sim.sh --netlist $(SIM_NETLIST)
+
+# ============================================================================
+# Status snapshot crossing
+# ============================================================================
+
+# The status link and its synchronizers alone, on a copy of rtl/ with the
+# RTL patches up to ECO 3. Release 1.3's link must fail the capture window
+# at the case that ECO 3 mends: a core reset from 139.5 to 149.5 ns takes
+# the word again at 155.5 ns, 0.5 ns before cfg captures it.
+STATUS_LINK_SRC     ?= build/status_link_check/eco3
+STATUS_LINK_PATCHES ?= $(ECO3_RTL_PATCHES)
+STATUS_LINK_RELEASE := build/status_link_check/release13
+STATUS_LINK_CASE    := FAIL capture window: phase 0.500 ns, reset at 139.50 ns for 10.00 ns, flag clear after 3 edges: word changed at 155.500 ns, captured at 156.000 ns
+
+.PHONY: status-link-sim status-link-sim-release13
+
+status-link-sim:
+	test -n "$(STATUS_LINK_PATCHES)"
+	rm -rf $(STATUS_LINK_SRC)
+	mkdir -p $(STATUS_LINK_SRC)
+	cp -r rtl $(STATUS_LINK_SRC)
+	for patch in $(STATUS_LINK_PATCHES); do \
+	  patch -d $(STATUS_LINK_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	STATUS_LINK_SIM_WORK=$(STATUS_LINK_SRC)/sim scripts/status_link_sim.sh $(STATUS_LINK_SRC)
+
+status-link-sim-release13:
+	@mkdir -p $(dir $(STATUS_LINK_RELEASE))
+	@$(MAKE) --no-print-directory status-link-sim STATUS_LINK_SRC=$(STATUS_LINK_RELEASE) \
+	  STATUS_LINK_PATCHES="$(filter-out eco/eco3_rtl.patch,$(ECO3_RTL_PATCHES))" > $(STATUS_LINK_RELEASE).log 2>&1; \
+	status=$$?; \
+	grep -E "^(phase|STATUS LINK SIM)" $(STATUS_LINK_RELEASE).log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the status link check passed on release 1.3"; exit 1; fi; \
+	if ! grep -qsF "$(STATUS_LINK_CASE)" $(STATUS_LINK_RELEASE)/sim/failures.txt; then \
+	  echo "FAIL: the status link check failed on release 1.3 for another reason"; exit 1; fi; \
+	echo "PASS: the status link check fails on release 1.3 with the word taken again 0.5 ns before capture"
 
 # ============================================================================
 # Spare cells

@@ -2,7 +2,7 @@
 # rfa.toml
 # Sign-off configuration of the rfa block
 # ----------------------------------------------------------------------------
-include  = ["signoff/rfa.limits.toml", "signoff/rfa_common.toml"]
+include  = ["signoff/rfa.limits.toml", "signoff/rfa_common.toml", "signoff/rfa_modes.toml"]
 design   = "design.json"
 patience = 4
 

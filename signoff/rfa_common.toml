@@ -10,25 +10,6 @@ lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["model/fakeregfile_128x64.sv"]
 
 # ============================================================================
-# Modes
-# ============================================================================
-
-# Functional: test_mode 0, scan_en 0
-[[mode]]
-name = "func"
-sdc  = ["constraints/rfa_func.sdc"]
-
-# Scan shift: test_mode 1, scan_en 1, every domain on tck_scan
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rfa_shift.sdc"]
-
-# At-speed capture: test_mode 1, scan_en 0, two PLL pulses per fast domain
-[[mode]]
-name = "capture"
-sdc  = ["constraints/rfa_capture.sdc"]
-
-# ============================================================================
 # Port budgets
 # ============================================================================
 
@@ -95,18 +76,13 @@ scheme = "static"
 from   = ["u_clocking.at_speed_line*", "u_clocking.at_speed_core*"]
 reason = "at-speed bits are loaded in shift mode and stay still while the pulse counters read them"
 
-# The reset synchronizers serve the functional mode only.
+# The reset synchronizers serve the functional mode only. The entries of the
+# test modes are kept with each release's modes.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_line_n", "rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each released through its domain's synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_line_n", "rst_core_n", "rst_cfg_n"]
-modes  = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers and the tester changes the reset ports only in shift cycles"
 
 # ============================================================================
 # Scan insertion

@@ -2,7 +2,7 @@
 # rfa_eco1.toml
 # Sign-off configuration of ECO 1 on the rfa block
 # ----------------------------------------------------------------------------
-include  = ["signoff/rfa_eco1.limits.toml", "signoff/rfa_common.toml"]
+include  = ["signoff/rfa_eco1.limits.toml", "signoff/rfa_common.toml", "signoff/rfa_modes.toml"]
 design   = "eco/design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # rfa_eco2.toml
 # Sign-off configuration of ECO 2 on the rfa block
 # ----------------------------------------------------------------------------
-include  = ["signoff/rfa_eco2.limits.toml", "signoff/rfa_common.toml"]
+include  = ["signoff/rfa_eco2.limits.toml", "signoff/rfa_common.toml", "signoff/rfa_modes.toml"]
 design   = "eco/eco2_design.json"
 patience = 4
 

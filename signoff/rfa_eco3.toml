@@ -2,7 +2,7 @@
 # rfa_eco3.toml
 # Sign-off configuration of ECO 3 on the rfa block
 # ----------------------------------------------------------------------------
-include  = ["signoff/rfa_eco3.limits.toml", "signoff/rfa_common.toml"]
+include  = ["signoff/rfa_eco3.limits.toml", "signoff/rfa_common.toml", "signoff/rfa_eco3_modes.toml"]
 design   = "eco/eco3_design.json"
 patience = 4
 
@@ -15,3 +15,41 @@ start   = "eco2"
 synth = "build/flow/results/asap7/rfa/eco3_synth/1_2_yosys.v"
 odb   = "build/flow/results/asap7/rfa/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
+
+# ============================================================================
+# ECO size
+# ============================================================================
+
+# The patched netlist's cones of the changed registers and gate enables hold
+# 627 cells, six of them new registers, and the released ones 597, the most
+# that can fall dead. ECO 2's route moved 2.4 nets for each net it was given;
+# the ECO gives about 950 (the new cells' nets, the leaf nets and six clock
+# leaf nets).
+[[goal]]
+figure = "cells_added"
+max    = 627
+
+[[goal]]
+figure = "cells_removed"
+max    = 597
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2500
+
+# ============================================================================
+# Crossings added by the ECO
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_map_toggle"]
+reason = "frame-map landing toggle from the core to the line, which changes once at each map landing"

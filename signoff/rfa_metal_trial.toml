@@ -2,7 +2,7 @@
 # rfa_metal_trial.toml
 # Scratch sign-off of a metal-only change on ECO 2
 # ----------------------------------------------------------------------------
-include  = ["signoff/rfa_eco2.limits.toml", "signoff/rfa_common.toml"]
+include  = ["signoff/rfa_eco2.limits.toml", "signoff/rfa_common.toml", "signoff/rfa_modes.toml"]
 design   = "eco/eco2_design.json"
 patience = 4
 

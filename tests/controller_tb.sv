@@ -299,14 +299,111 @@ module controller_tb;
       fail($sformatf("%s has a %0.3f ns pulse in %s", name_of(index), short_high[index], window));
   endtask
 
-  // The reset ports are held low through test mode, so the enable register
-  // beside each root gate loads 1 on the launch pulse and the capture pulse
-  // always passes. The launch pulse passes only if the register was loaded
-  // with 1, which the scan data decides.
-  task automatic expect_gated(int index, int free, string window);
-    if (rises[index] > rises[free] || rises[index] < rises[free] - 1)
-      fail($sformatf("%s has %0d rising edges in %s against %0d on %s", name_of(index), rises[index],
-                     window, rises[free], name_of(free)));
+  // ==========================================================================
+  // Registers with a synchronous reset
+  // ==========================================================================
+
+  // The reset hold counter and the gate enable registers of each domain are
+  // written after the last shift edge, in place of a scan load, since the
+  // RTL holds no chains. While a counter is not 0, every gate enable of its
+  // domain loads 1 at the next edge, whatever the rest of the state. The
+  // script writes the names for the RTL or netlist under test, and the
+  // polarity of each bit is taken during the functional reset.
+  `include "controller_registers.svh"
+
+  localparam int LINE_COUNT    = 0;
+  localparam int LINE_ENABLE   = 1;
+  localparam int CORE_COUNT    = 2;
+  localparam int PIPE_ENABLE   = 3;
+  localparam int EGRESS_ENABLE = 4;
+  localparam int CFG_COUNT     = 5;
+  localparam int CFG_ENABLE    = 6;
+  localparam int REGISTERS     = 7;
+
+  localparam logic [2:0] COUNT_RESET  = 3'd4;
+  localparam logic [2:0] ENABLE_RESET = 3'd1;
+
+  logic [2:0] polarity [REGISTERS];
+  logic [2:0] loaded   [REGISTERS];
+
+  function automatic string register_name(int index);
+    case (index)
+      LINE_COUNT:    return "u_clocking.line_reset_count";
+      LINE_ENABLE:   return "u_clocking.line_enable";
+      CORE_COUNT:    return "u_clocking.core_reset_count";
+      PIPE_ENABLE:   return "u_clocking.core_pipe_enable";
+      EGRESS_ENABLE: return "u_clocking.core_egress_enable";
+      CFG_COUNT:     return "u_clocking.cfg_reset_count";
+      default:       return "u_clocking.cfg_enable";
+    endcase
+  endfunction
+
+  function automatic logic [2:0] reset_value_of(int index);
+    return (index == LINE_COUNT || index == CORE_COUNT || index == CFG_COUNT) ? COUNT_RESET : ENABLE_RESET;
+  endfunction
+
+  function automatic logic [2:0] state_of(int index);
+    case (index)
+      LINE_COUNT:    return `LINE_RESET_COUNT;
+      LINE_ENABLE:   return {2'b00, `LINE_ENABLE};
+      CORE_COUNT:    return `CORE_RESET_COUNT;
+      PIPE_ENABLE:   return {2'b00, `CORE_PIPE_ENABLE};
+      EGRESS_ENABLE: return {2'b00, `CORE_EGRESS_ENABLE};
+      CFG_COUNT:     return `CFG_RESET_COUNT;
+      default:       return {2'b00, `CFG_ENABLE};
+    endcase
+  endfunction
+
+  task automatic write_state(int index, logic [2:0] value);
+    case (index)
+      LINE_COUNT:    `LINE_RESET_COUNT   = value;
+      LINE_ENABLE:   `LINE_ENABLE        = value[0];
+      CORE_COUNT:    `CORE_RESET_COUNT   = value;
+      PIPE_ENABLE:   `CORE_PIPE_ENABLE   = value[0];
+      EGRESS_ENABLE: `CORE_EGRESS_ENABLE = value[0];
+      CFG_COUNT:     `CFG_RESET_COUNT    = value;
+      default:       `CFG_ENABLE         = value[0];
+    endcase
+  endtask
+
+  function automatic logic [2:0] value_of(int index);
+    return state_of(index) ^ polarity[index];
+  endfunction
+
+  // Every register holds its reset value while its domain is in reset.
+  task automatic take_polarity();
+    for (int i = 0; i < REGISTERS; i++) begin
+      polarity[i] = state_of(i) ^ reset_value_of(i);
+      if ($isunknown(polarity[i]))
+        fail($sformatf("%s is %b in the functional reset", register_name(i), state_of(i)));
+    end
+  endtask
+
+  task automatic load_registers(logic [2:0] count, logic enable);
+    for (int i = 0; i < REGISTERS; i++) begin
+      loaded[i] = (reset_value_of(i) == COUNT_RESET) ? count : {2'b00, enable};
+      write_state(i, loaded[i] ^ polarity[i]);
+    end
+  endtask
+
+  // Each free pulse takes the counter one step down. A gate passes a pulse
+  // if its enable register held 1 before it, that is the loaded value for
+  // the first pulse and 1 for every later one.
+  task automatic expect_count(int index, int free, string window);
+    logic [2:0] expected;
+    expected = loaded[index] - 3'(rises[free]);
+    if (value_of(index) !== expected)
+      fail($sformatf("%s is %0d after %s, expected %0d (loaded %0d, %0d rising edges on %s)", register_name(index),
+                     value_of(index), window, expected, loaded[index], rises[free], name_of(free)));
+  endtask
+
+  task automatic expect_gated(int index, int free, int enable, string window);
+    int expected;
+    expected = (rises[free] == 0 || loaded[enable][0]) ? rises[free] : rises[free] - 1;
+    if (rises[index] != expected)
+      fail($sformatf("%s has %0d rising edges in %s against %0d on %s, expected %0d with %s loaded %0d",
+                     name_of(index), rises[index], window, rises[free], name_of(free), expected,
+                     register_name(enable), loaded[enable][0]));
   endtask
 
   // chain 31 as last loaded, seen again in the unload; unknown before the
@@ -343,6 +440,12 @@ module controller_tb;
     #(CYCLE_NS - STROBE_NS);
   endtask
 
+  task automatic drive_resets(logic value);
+    rst_line_n = value;
+    rst_core_n = value;
+    rst_cfg_n  = value;
+  endtask
+
   task automatic idle_cycle();
     cycle_to_apply(1'b0);
     cycle_to_strobe();
@@ -376,7 +479,8 @@ module controller_tb;
   // scan_en in cycle L+1, wait in cycle L+2 for the PLL pulses, give the cfg
   // capture pulse in cycle L+3 if wanted, and strobe there. The unload of
   // the previous pattern runs in cycles 0 to L-1 of this one.
-  task automatic run_pattern(bit bit_a, bit bit_b, bit cfg_capture, int phase, logic [30:0] fill, string window);
+  task automatic run_pattern(bit bit_a, bit bit_b, bit cfg_capture, int phase, logic [30:0] fill,
+                             logic [2:0] count, logic enable, string window);
     // cycle 0
     clear_counts();
     scan_en_cycle(1'b1);
@@ -408,7 +512,8 @@ module controller_tb;
     unload_a     = bit_a;
     unload_b     = bit_b;
 
-    // cycle L+1
+    // cycle L+1, after the scan load
+    load_registers(count, enable);
     clear_counts();
     scan_en_cycle(1'b0);
 
@@ -426,13 +531,17 @@ module controller_tb;
     expect_pulses(LINE_FREE, bit_a, LINE_PERIOD, window);
     expect_pulses(CORE_FREE, bit_b, CORE_PERIOD, window);
     expect_rises(CFG_FREE, cfg_capture ? 1 : 0, window);
-    expect_gated(LINE_GATED, LINE_FREE, window);
-    expect_gated(CORE_PIPE, CORE_FREE, window);
-    expect_gated(CORE_EGRESS, CORE_FREE, window);
-    expect_gated(CFG_GATED, CFG_FREE, window);
-    $display("capture A=%0b B=%0b cfg %0b, scan_en fall at line %0.3f core %0.3f: line %0d/%0d core %0d/%0d/%0d cfg %0d/%0d",
-             bit_a, bit_b, cfg_capture, phase_of(phase), phase_of(phase + 2), rises[LINE_FREE], rises[LINE_GATED],
-             rises[CORE_FREE], rises[CORE_PIPE], rises[CORE_EGRESS], rises[CFG_FREE], rises[CFG_GATED]);
+    expect_gated(LINE_GATED, LINE_FREE, LINE_ENABLE, window);
+    expect_gated(CORE_PIPE, CORE_FREE, PIPE_ENABLE, window);
+    expect_gated(CORE_EGRESS, CORE_FREE, EGRESS_ENABLE, window);
+    expect_gated(CFG_GATED, CFG_FREE, CFG_ENABLE, window);
+    expect_count(LINE_COUNT, LINE_FREE, window);
+    expect_count(CORE_COUNT, CORE_FREE, window);
+    expect_count(CFG_COUNT, CFG_FREE, window);
+    $display("capture A=%0b B=%0b cfg %0b, scan_en fall at line %0.3f core %0.3f, loaded %0d/%0b: line %0d/%0d core %0d/%0d/%0d cfg %0d/%0d, counters %0d %0d %0d",
+             bit_a, bit_b, cfg_capture, phase_of(phase), phase_of(phase + 2), count, enable, rises[LINE_FREE],
+             rises[LINE_GATED], rises[CORE_FREE], rises[CORE_PIPE], rises[CORE_EGRESS], rises[CFG_FREE], rises[CFG_GATED],
+             value_of(LINE_COUNT), value_of(CORE_COUNT), value_of(CFG_COUNT));
   endtask
 
   // ==========================================================================
@@ -466,19 +575,17 @@ module controller_tb;
 
     // functional reset
     #(4.0 * CFG_PERIOD);
-    rst_line_n = 1'b1;
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
+    take_polarity();
+    drive_resets(1'b1);
     #(4.0 * CFG_PERIOD);
     watching = 1'b1;
     check_functional("in functional mode");
 
-    // test mode entry: resets low, then test_mode high, one cycle each
+    // test mode entry: resets low, test_mode high, resets high, one cycle
+    // each
     @(posedge clk_cfg);
     cycle_to_apply(1'b0);
-    rst_line_n = 1'b0;
-    rst_core_n = 1'b0;
-    rst_cfg_n  = 1'b0;
+    drive_resets(1'b0);
     cycle_to_strobe();
     cycle_to_end();
     cycle_to_apply(1'b0);
@@ -487,12 +594,18 @@ module controller_tb;
     cycle_to_strobe();
     cycle_to_end();
     unwatched_cfg = 1'b0;
+    cycle_to_apply(1'b0);
+    drive_resets(1'b1);
+    cycle_to_strobe();
+    cycle_to_end();
 
-    // at-speed bits 11, 10, 01, 00, each at six scan_en phases
+    // at-speed bits 11, 10, 01, 00, each at six scan_en phases, with the
+    // counters loaded at 7 or 3 and the gate enables at 0 or 1
     captures = 0;
     for (int setting = 3; setting >= 0; setting--) begin
       for (int phase = 0; phase < PHASES; phase++) begin
         run_pattern(setting[1], setting[0], phase % 3 == 1, phase, (captures % 2) ? '1 : '0,
+                    (captures % 2) ? 3'd3 : 3'd7, (captures / 2) % 2,
                     $sformatf("capture %0d with A=%0b B=%0b", captures, setting[1], setting[0]));
         captures++;
       end
@@ -519,8 +632,13 @@ module controller_tb;
     expect_pulses(LINE_FREE, 1'b0, LINE_PERIOD, "the scan_en fall after the last unload");
     expect_pulses(CORE_FREE, 1'b0, CORE_PERIOD, "the scan_en fall after the last unload");
 
-    // test mode exit: test_mode low with the resets still low, resets
-    // released two cycles later
+    // test mode exit: resets low, test_mode low two cycles later, resets
+    // released two cycles after that
+    cycle_to_apply(1'b0);
+    drive_resets(1'b0);
+    cycle_to_strobe();
+    cycle_to_end();
+    idle_cycle();
     cycle_to_apply(1'b0);
     unwatched_cfg = 1'b1;
     test_mode = 1'b0;
@@ -529,9 +647,7 @@ module controller_tb;
     idle_cycle();
     unwatched_cfg = 1'b0;
     cycle_to_apply(1'b0);
-    rst_line_n = 1'b1;
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
+    drive_resets(1'b1);
     cycle_to_strobe();
     cycle_to_end();
     #(2.0 * CFG_PERIOD);
