@@ -84,15 +84,3 @@ bound_crossing 1000.0 [get_cells u_regs.u_core_status.ack*]     [get_cells u_reg
 # held index and snapshot word, loaded on the synchronized handshake
 bound_crossing 1000.0 [get_cells u_regs.u_core_status.index_held*]    [get_cells u_regs.u_core_status.index_fast*]
 bound_crossing 1000.0 [get_cells u_regs.u_core_status.snapshot_word*] [get_cells u_regs.cfg_rdata*]
-
-# ============================================================================
-# Frame-map landing, core to line
-# ============================================================================
-
-# The toggle changes once at each map landing and reaches the line through a
-# two-stage synchronizer. Netlists from ECO 3 on hold it, so the bound is set
-# only where the toggle exists.
-set map_toggle [get_cells -quiet u_regs.core_map_toggle*]
-if {[llength $map_toggle] > 0} {
-  bound_crossing 1000.0 $map_toggle [get_cells u_regs.u_core_map_sync.stage1*]
-}

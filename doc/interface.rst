@@ -425,7 +425,8 @@ CONFIG_STATUS (0x007) shows the configuration transfers and the reset state of t
 the following table. A write sets the pending bit of each domain to which the register map (section 5.1)
 sends the register. A COUNTER_CLEAR write sets the bit of each domain whose clear bit is written 1. A
 write that changes the frame map (CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS) sets both bits, since the
-map goes to the line before the core (RFA Specification, section 6).
+map goes to the line before the core, and sets the line's bit again when the core's transfer completes,
+until the word that releases the line has landed (RFA Specification, section 6).
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +664,9 @@ Where it says that the order is free, either outcome is correct, and a testbench
        configuration has landed. After a cfg reset, a status read answers the counters, which a cfg reset
        keeps. Ingress words are dropped until the flush and the configuration transfer are complete.
    * - A change of CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS, under traffic or with rows in the buffers
-     - The line takes the new map first and then writes no row until the core has it. Until the core
-       transfer lands, the core goes on reading the buffered rows with the old map. When it lands, the core
+     - The line takes the new map first and then writes no row until the core has it and cfg has released
+       the line. Until the core transfer lands, the core goes on reading the buffered rows with the old map.
+       When it lands, the core
        pipeline restarts and the buffers are flushed at both ends: partial words and buffered rows are
        discarded, a presented word that has not transferred is withdrawn, and the aligner searches again in
        the frames written after the flush, which the line tracks with the new FRAME_ROWS. No row is read

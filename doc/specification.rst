@@ -409,13 +409,14 @@ and the five pad words in columns 1 to 5 of row 127 go as well, which leaves 768
 (74.3% of the frame). An OTUC_COLUMNS of 0 or above 8 is used as 8.
 
 The frame map is CONTROL (the client mode), FRAME_ROWS, PAD_WORDS and OTUC_COLUMNS. A write that changes
-one of them is sent to the line first and to the core after it. From its landing at the line until the core
-has landed the same map, the line writes no row and counts no dropped row, while the core goes on reading
-the rows already buffered and forms them with the old map. The landing at the core restarts the core
-pipeline and flushes the buffers at both ends as a core reset does (section 10.2), so no row written under
-one map is read with another. Writing resumes at the first ``ing_sof`` after the flush with the new frame
-length, and the first row carries the gap tag. A counter clear that reaches the line while it waits takes
-effect when writing resumes.
+one of them is sent to the line first, marked as a map that the core has yet to take, and the line lands it
+held: it writes no row and counts no dropped row, while the core goes on reading the rows already buffered
+and forms them with the old map. The map is then sent to the core. Its landing restarts the core pipeline
+and flushes the buffers at both ends as a core reset does (section 10.2), so no row written under one map
+is read with another. When the core's transfer has completed, cfg sends the line a word without the mark,
+which releases it. Writing resumes at the first ``ing_sof`` after the flush and the release, with the new
+frame length, and the first row carries the gap tag. A counter clear that reaches the line while it is held
+takes effect when writing resumes.
 
 7 Stuff and padding remover with gearbox
 ========================================

@@ -142,16 +142,7 @@
  ) (
    input  logic             clk_cfg,
    input  logic             clk_cfg_free,
-@@ -21,6 +23,8 @@
-   output logic [WIDTH-1:0] config_out,
-   output logic             config_valid,
-   output logic             landed,
-+  output logic             landing,
-+  input  logic             hold_release,
-   output logic             cfg_reset,
-   output logic             hold_open
- );
-@@ -112,18 +116,28 @@
+@@ -112,19 +114,26 @@
    end
  
    // captured configuration
@@ -170,24 +161,15 @@
    end
  
 +  // With LAND_HOLD, a word whose top bit is set lands held: the
-+  // configuration stays invalid until hold_release, which the receiver ignores
-+  // while it waits for its first landing after a fast reset.
++  // configuration stays invalid until a later word lands with the bit clear.
    always_ff @(posedge clk_fast) begin
      if (rst_fast || cfg_reset_synced) begin
        config_valid <= 1'b0;
      end else if (land) begin
+-      config_valid <= 1'b1;
 +      config_valid <= !(LAND_HOLD && config_copy[WIDTH-1]);
-+    end else if (hold_release && !in_reset) begin
-       config_valid <= 1'b1;
      end
    end
-@@ -150,6 +164,7 @@
-   end
- 
-   assign landed    = landed_count != 2'd0;
-+  assign landing   = landed_count == 2'd2;
-   assign cfg_reset = cfg_reset_synced;
-   assign hold_open = request_synced | ack;
  
 --- a/rtl/rfa_lane_buffers.sv
 +++ b/rtl/rfa_lane_buffers.sv
@@ -244,17 +226,18 @@
    // configuration registers
    logic [1:0]                 client_mode;
    logic [FRAME_ROWS_BITS-1:0] frame_rows;
-@@ -86,6 +102,9 @@
+@@ -86,6 +102,10 @@
    logic                       line_pending;
    logic                       core_pending;
    logic                       core_map_changed;
 +  logic                       core_map_in_flight;
++  logic                       core_map_done;
 +  logic                       line_send;
 +  logic                       core_send;
    logic                       line_write;
    logic                       core_write;
    logic                       map_write;
-@@ -100,15 +119,24 @@
+@@ -100,6 +120,7 @@
    line_config_t               line_config_in;
    core_config_t               core_config_in;
    line_config_t               line_received;
@@ -262,39 +245,23 @@
    core_config_t               core_received;
    logic [CORE_WIDTH-1:0]      core_received_word;
    logic                       core_received_restart;
-   logic                       core_landed;
-+  logic                       core_landing;
-   logic                       line_cfg_reset;
-   logic                       core_cfg_reset;
-   logic                       line_config_hold;
-   logic                       core_config_hold;
- 
-+  // frame-map hold on the line side
-+  logic                       core_map_landing;
-+  logic                       core_map_toggle;
-+  logic                       core_map_synced;
-+  logic                       core_map_seen;
-+  logic                       line_map_release;
-+
-   // counter clear on the fast side
-   logic                       line_toggle_applied;
-   logic                       line_toggle;
-@@ -334,11 +362,13 @@
+@@ -334,11 +355,14 @@
  
    // Pending resets to 1, so that a cfg reset sends the defaults to both
    // domains. A write in the cycle a transfer starts is sent by the next one.
 +  // Every frame-map change is also sent to the line, which holds its rows
-+  // until the core has the same map.
++  // until the core has the same map. The end of the core's map transfer
++  // sends the line a word that releases it.
    always_ff @(posedge clk) begin
      if (rst) begin
        line_pending <= 1'b1;
      end else begin
 -      line_pending <= (line_pending & !line_started) | line_write;
-+      line_pending <= (line_pending & !line_started) | line_write | map_write;
++      line_pending <= (line_pending & !line_started) | line_write | map_write | core_map_done;
      end
    end
  
-@@ -360,6 +390,25 @@
+@@ -360,6 +384,27 @@
      end
    end
  
@@ -313,6 +280,8 @@
 +    end
 +  end
 +
++  assign core_map_done = core_map_in_flight & !core_transfer_busy;
++
 +  assign line_send = (line_pending | line_in_reset) & !core_map_in_flight;
 +  assign core_send = (core_pending | core_in_reset)
 +                   & !(core_map_changed & (line_pending | line_in_reset | line_transfer_busy));
@@ -320,8 +289,12 @@
    assign line_config_in.frame_rows   = frame_rows;
    assign line_config_in.gate_hold    = line_gate_hold;
    assign line_config_in.clear_toggle = line_clear_toggle ^ line_clear_pending;
-@@ -377,27 +426,33 @@
+@@ -375,29 +420,35 @@
+   // Line configuration
+   // ==========================================================================
  
++  // The top bit of the line's word is set while the core still owes the
++  // landing of a frame map, and the line then lands the word held.
    rfa_config_link #(
      .WIDTH       (LINE_WIDTH),
 -    .RESET_VALUE (LINE_DEFAULT)
@@ -347,8 +320,6 @@
 +    .config_out      (line_received_word),
      .config_valid    (line_config_valid),
      .landed          (),
-+    .landing         (),
-+    .hold_release    (line_map_release),
      .cfg_reset       (line_cfg_reset),
      .hold_open       (line_config_hold)
    );
@@ -358,7 +329,7 @@
    // The toggle is applied as a change of the received bit. A cfg reset
    // returns the received bit and its applied copy to 0 together, so it never
    // clears the counters.
-@@ -423,13 +478,14 @@
+@@ -423,13 +474,14 @@
  
    rfa_config_link #(
      .WIDTH       (CORE_WIDTH),
@@ -375,55 +346,7 @@
      .config_in       ({core_config_in, core_map_changed}),
      .started         (core_started),
      .sending         (core_sending),
-@@ -440,6 +496,8 @@
-     .config_out      (core_received_word),
-     .config_valid    (core_config_valid),
-     .landed          (core_landed),
-+    .landing         (core_landing),
-+    .hold_release    (1'b0),
-     .cfg_reset       (core_cfg_reset),
-     .hold_open       (core_config_hold)
-   );
-@@ -472,6 +530,38 @@
-   assign core_config_restart = core_received_restart & core_landed;
- 
-   // ==========================================================================
-+  // Frame-map hold
-+  // ==========================================================================
-+
-+  // A line transfer sent while the core still owes a map landing lands held:
-+  // the line drops its rows until the core has landed that map and flushed
-+  // the buffers. The core flips a toggle at each map landing, and its change
-+  // releases the line. The line side of the toggle takes no reset, so that a
-+  // line reset cannot make a change of its own.
-+  assign core_map_landing = core_landing & core_received_restart;
-+
-+  always_ff @(posedge clk_core_free) begin
-+    if (rst_core) begin
-+      core_map_toggle <= 1'b0;
-+    end else begin
-+      core_map_toggle <= core_map_toggle ^ core_map_landing;
-+    end
-+  end
-+
-+  rfa_sync u_core_map_sync (
-+    .clk      (clk_line_free),
-+    .rst      (1'b0),
-+    .async_in (core_map_toggle),
-+    .sync_out (core_map_synced)
-+  );
-+
-+  always_ff @(posedge clk_line_free) begin
-+    core_map_seen <= core_map_synced;
-+  end
-+
-+  assign line_map_release = core_map_synced != core_map_seen;
-+
-+  // ==========================================================================
-   // Status snapshots
-   // ==========================================================================
- 
-@@ -501,7 +591,6 @@
+@@ -501,7 +553,6 @@
      .busy            (line_snapshot_busy),
      .snapshot_word   (line_snapshot_word),
      .clk_fast        (clk_line_free),
@@ -431,7 +354,7 @@
      .status_words    (line_status_words),
      .hold_open       (line_snapshot_hold)
    );
-@@ -520,7 +609,6 @@
+@@ -520,7 +571,6 @@
      .busy            (core_snapshot_busy),
      .snapshot_word   (core_snapshot_word),
      .clk_fast        (clk_core_free),

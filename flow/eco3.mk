@@ -65,7 +65,7 @@ eco3-synth:
 # Registers whose next state the patch changes: the configuration links and
 # their transfer order, the fast side of the status links, which loses its
 # reset, and the core's flush handshake. The root gates and pulse gates get
-# new enable logic, and the frame-map hold adds six registers. equiv proves
+# new enable logic, and the frame-map order adds two registers. equiv proves
 # every other register unchanged against the patched netlist.
 ECO3_REGISTERS := u_regs.u_line_config.* u_regs.u_core_config.* \
                   u_regs.line_pending* u_regs.core_pending* u_regs.core_map_changed* \
@@ -81,8 +81,7 @@ ECO3_PINS      := u_clocking.u_gate_line.u_icg:ENA u_clocking.u_gate_core_pipe.u
                   u_clocking.u_gate_core_egress.u_icg:ENA u_clocking.u_gate_cfg.u_icg:ENA \
                   u_clocking.u_controller_line.u_pulse_gate.u_icg:ENA \
                   u_clocking.u_controller_core.u_pulse_gate.u_icg:ENA
-ECO3_NEW       := u_regs.core_map_toggle* u_regs.core_map_seen* u_regs.core_map_in_flight* \
-                  u_regs.u_core_map_sync.* u_regs.u_line_config.config_copy[20]*
+ECO3_NEW       := u_regs.core_map_in_flight* u_regs.u_line_config.config_copy[20]*
 ECO3_CONES     := build/eco3/cones.tcl
 
 .PHONY: eco3-cones

@@ -21,13 +21,13 @@ gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
 # ============================================================================
 
 # The patched netlist's cones of the changed registers and gate enables hold
-# 627 cells, six of them new registers, and the released ones 597, the most
+# 601 cells, two of them new registers, and the released ones 597, the most
 # that can fall dead. ECO 2's route moved 2.4 nets for each net it was given;
-# the ECO gives about 950 (the new cells' nets, the leaf nets and six clock
+# the ECO gives about 950 (the new cells' nets, the leaf nets and two clock
 # leaf nets).
 [[goal]]
 figure = "cells_added"
-max    = 627
+max    = 601
 
 [[goal]]
 figure = "cells_removed"
@@ -44,12 +44,3 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 2500
-
-# ============================================================================
-# Crossings added by the ECO
-# ============================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.core_map_toggle"]
-reason = "frame-map landing toggle from the core to the line, which changes once at each map landing"
