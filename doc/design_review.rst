@@ -256,8 +256,64 @@ the following table.
        reads the backlog of 64-row frames with the 128-row map, finds and confirms the FAW 64 rows apart,
        and delivers the seven pad words of one old frame as payload. No counter shows it.
      - medium
-     - None in ECO 2, since removing it needs a change in both fast domains. The RFA Interface states the
-       outcome and the condition for a clean change (the buffers drained or the line down). It stays a
-       listed miss.
-     - No run of the bench makes this change
+     - None in ECO 2, since removing it needs a change in both fast domains. ECO 3 orders the frame-map
+       change: the line takes the map first and holds its rows, the core's landing flushes the buffers, and
+       cfg then releases the line (RFA Specification, section 6).
+     - ECO 3's bench; ``make map-order-sim``, which fails on release 1.3 (``make map-order-sim-release13``)
+
+ECO 3
+=====
+
+ECO 3 opens each root clock gate and, outside test mode, each pulse gate directly while the domain reset is
+asserted, keeps the frame map of the fast domains' copies through a cfg reset, takes the fast-domain reset
+off the fast side of the status links, orders frame-map changes line first with a held line and a core
+flush, and changes the test sequence and the capture constraints (RFA Specification, sections 2.2, 6, 10,
+11 and 15, and RFA Integration Notes, sections 4 and 6). The RTL patch was reviewed the same way, against
+these cases: a map change under traffic and with a backlog; two map writes in quick succession; a map write
+behind a gate-hold or counter-clear transfer; each reset at each stage of a map change; two resets of any
+pair of domains; a cfg reset mid-traffic; a counter clear with a map change; a status read during each fast
+reset; power-up with random register values; test mode with the reset ports held high; closed root gates;
+and deadlock of the transfer order. A scratch simulation of the block with a shadow of each buffer row's
+frame length, run in Verilator with random power-up values and in Icarus, worked them, together with 7,000
+random mixes of writes, resets and back-pressure. Test mode, clock gating and synchronizer skew were worked
+by reading only. The faults found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E8
+     - The line's hold was first released by a toggle that the core flipped at each map landing. A second
+       core reset within the first core cycle after a map landing cleared the toggle's flip, and the resend
+       after that reset landed without a restart, so the line stayed held with nothing pending in
+       CONFIG_STATUS. In a sweep of the window 32 of 990 runs failed this way.
+     - high
+     - cfg releases the line: when a core map transfer completes it sends the line a word without the hold
+       mark. The toggle and its crossing are gone.
+     - ``make map-order-sim``; ``make map-order-sim-toggle`` fails on the toggle release
+   * - E9
+     - With the toggle release, a core reset of 0.5 ns that cleared a toggle at 1 released a line that had
+       just landed a map held, and the core then read 14 rows written under the new map with the old one.
+     - low
+     - As for E8.
+     - As for E8
+   * - E10
+     - Found when the first release by cfg ran in the bench: the release was skipped when a new core transfer
+       started in the cycle in which the map transfer completed, so after power-up the line stayed held and
+       no run acquired.
+     - high
+     - The release fires on the completion of the map transfer alone.
+     - Every run of ECO 3's bench
+   * - E11
+     - Found while E10 was traced: CONFIG_STATUS read 0 for about three cfg cycles between the end of the
+       core's map transfer and the line's release, so a host that waits for 0 could go on while the line was
+       still held.
+     - low
+     - The line's pending bit also stays set while a core map transfer is under way.
+     - None. Found by reading the RTL and not simulated: the bench passed without the fix
 

@@ -425,8 +425,8 @@ CONFIG_STATUS (0x007) shows the configuration transfers and the reset state of t
 the following table. A write sets the pending bit of each domain to which the register map (section 5.1)
 sends the register. A COUNTER_CLEAR write sets the bit of each domain whose clear bit is written 1. A
 write that changes the frame map (CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS) sets both bits, since the
-map goes to the line before the core, and sets the line's bit again when the core's transfer completes,
-until the word that releases the line has landed (RFA Specification, section 6).
+map goes to the line before the core, and the line's bit stays set until the word that releases the line
+after the core's transfer has landed (RFA Specification, section 6).
 
 .. list-table::
    :header-rows: 1

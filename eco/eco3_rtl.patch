@@ -245,7 +245,21 @@
    core_config_t               core_received;
    logic [CORE_WIDTH-1:0]      core_received_word;
    logic                       core_received_restart;
-@@ -334,11 +355,14 @@
+@@ -256,10 +277,12 @@
+   // Read data and acknowledge
+   // ==========================================================================
+ 
++  // The line's bit stays set through a core map transfer, which ends with a
++  // transfer that releases the line.
+   assign config_status = {core_in_reset,
+                           line_in_reset,
+                           core_pending | core_sending,
+-                          line_pending | line_sending};
++                          line_pending | line_sending | core_map_in_flight};
+ 
+   always_comb begin
+     case (cfg_addr)
+@@ -334,11 +357,14 @@
  
    // Pending resets to 1, so that a cfg reset sends the defaults to both
    // domains. A write in the cycle a transfer starts is sent by the next one.
@@ -261,7 +275,7 @@
      end
    end
  
-@@ -360,6 +384,27 @@
+@@ -360,6 +386,27 @@
      end
    end
  
@@ -289,7 +303,7 @@
    assign line_config_in.frame_rows   = frame_rows;
    assign line_config_in.gate_hold    = line_gate_hold;
    assign line_config_in.clear_toggle = line_clear_toggle ^ line_clear_pending;
-@@ -375,29 +420,35 @@
+@@ -375,29 +422,35 @@
    // Line configuration
    // ==========================================================================
  
@@ -329,7 +343,7 @@
    // The toggle is applied as a change of the received bit. A cfg reset
    // returns the received bit and its applied copy to 0 together, so it never
    // clears the counters.
-@@ -423,13 +474,14 @@
+@@ -423,13 +476,14 @@
  
    rfa_config_link #(
      .WIDTH       (CORE_WIDTH),
@@ -346,7 +360,7 @@
      .config_in       ({core_config_in, core_map_changed}),
      .started         (core_started),
      .sending         (core_sending),
-@@ -501,7 +553,6 @@
+@@ -501,7 +555,6 @@
      .busy            (line_snapshot_busy),
      .snapshot_word   (line_snapshot_word),
      .clk_fast        (clk_line_free),
@@ -354,7 +368,7 @@
      .status_words    (line_status_words),
      .hold_open       (line_snapshot_hold)
    );
-@@ -520,7 +571,6 @@
+@@ -520,7 +573,6 @@
      .busy            (core_snapshot_busy),
      .snapshot_word   (core_snapshot_word),
      .clk_fast        (clk_core_free),

@@ -37,6 +37,43 @@ eco3-bench: eco3-src
 	rm -rf $(SIGNOFF_OUT)/eco3_bench
 	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco3_bench
 
+# ECO 3's bench on release 1.3's RTL, that is without ECO 3's fix, must fail
+# the port rules of a reset (the egress after the first clk_core edge of a
+# core reset, cfg_rdata after the first clk_cfg edge of a cfg reset), the
+# stream after a cfg reset under traffic with a frame map other than the
+# defaults, and the gap row of the flush at each frame map change. Every
+# other run must pass. The copy is left without the fix, so eco3-src must run
+# again before the copy is used.
+ECO3_RELEASE13_RUNS := core_reset quad100 cfg_reset scan workload backpressure offsets registers
+
+eco3-bench-release13:
+	$(MAKE) eco3-bench ECO3_PATCHES="$(ECO2_PATCHES) eco/eco3_tb.patch" > build/eco3_bench_release13.log 2>&1; \
+	status=$$?; \
+	logs=$(SIGNOFF_OUT)/eco3_bench/bench; \
+	grep -H "BENCH FAIL" $$logs/run.test=*.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: ECO 3's bench passed on release 1.3"; exit 1; fi; \
+	expect() { \
+	  if ! grep -q "BENCH FAIL $$2" "$$logs/run.test=$$1.log"; then \
+	    echo "FAIL: the $$1 run did not fail on release 1.3 with '$$2'"; exit 1; fi; \
+	}; \
+	expect core_reset "egress not low 1 clk_core edges into a core reset"; \
+	expect quad100 "egress not low 1 clk_core edges into a core reset"; \
+	expect cfg_reset "register port not low 1 clk_cfg edges into a cfg reset"; \
+	expect cfg_reset "client 0 word at .* does not continue its stream"; \
+	expect scan "register port not low 1 clk_cfg edges into a cfg reset"; \
+	for run in workload backpressure offsets registers; do expect $$run "GAP_ROWS"; done; \
+	for log in $$logs/run.test=*.log; do \
+	  run=$${log##*run.test=}; run=$${run%.log}; \
+	  case " $(ECO3_RELEASE13_RUNS) " in \
+	    *" $$run "*) ;; \
+	    *) if grep -q "BENCH FAIL" $$log; then echo "FAIL: the $$run run failed on release 1.3"; exit 1; fi ;; \
+	  esac; \
+	  if grep "BENCH FAIL" $$log | grep -v -e "egress not low" -e "register port not low" \
+	       -e "does not continue its stream" -e "GAP_ROWS" -e "errors in run" | grep -q .; then \
+	    echo "FAIL: the $$run run failed on release 1.3 for another reason"; exit 1; fi; \
+	done; \
+	echo "PASS: ECO 3's bench fails on release 1.3 in the runs $(ECO3_RELEASE13_RUNS)"
+
 # ============================================================================
 # Synthesis of the patched copy
 # ============================================================================
@@ -68,7 +105,7 @@ eco3-synth:
 # new enable logic, and the frame-map order adds two registers. equiv proves
 # every other register unchanged against the patched netlist.
 ECO3_REGISTERS := u_regs.u_line_config.* u_regs.u_core_config.* \
-                  u_regs.line_pending* u_regs.core_pending* u_regs.core_map_changed* \
+                  u_regs.line_pending* u_regs.core_pending* u_regs.core_map_changed* u_regs.cfg_rdata* \
                   u_regs.line_clear_pending* u_regs.line_clear_toggle* \
                   u_regs.core_clear_pending* u_regs.core_clear_toggle* \
                   u_regs.u_line_status.u_request_sync.* u_regs.u_line_status.taking* \

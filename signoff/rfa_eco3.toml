@@ -21,17 +21,17 @@ gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
 # ============================================================================
 
 # The patched netlist's cones of the changed registers and gate enables hold
-# 601 cells, two of them new registers, and the released ones 597, the most
+# 808 cells, two of them new registers, and the released ones 814, the most
 # that can fall dead. ECO 2's route moved 2.4 nets for each net it was given;
-# the ECO gives about 950 (the new cells' nets, the leaf nets and two clock
+# the ECO gives about 1,200 (the new cells' nets, the leaf nets and two clock
 # leaf nets).
 [[goal]]
 figure = "cells_added"
-max    = 601
+max    = 808
 
 [[goal]]
 figure = "cells_removed"
-max    = 597
+max    = 814
 
 [[goal]]
 figure = "cells_resized"
@@ -43,4 +43,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2500
+max    = 3000
