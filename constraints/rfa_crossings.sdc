@@ -43,8 +43,10 @@ bound_crossing 1064.0 [get_cells u_regs.u_line_config.ack*]      [get_cells u_re
 bound_crossing 1064.0 [get_cells u_regs.u_line_config.in_reset*] [get_cells u_regs.u_line_config.u_in_reset_sync.stage1*]
 
 # The copy is held from the rise of the request until the acknowledge
-# returns, and is loaded only on the synchronized request.
-bound_crossing 1064.0 [get_cells u_regs.u_line_config.config_copy*] [get_cells u_regs.u_line_config.config_out*]
+# returns, and is loaded only on the synchronized request. From ECO 3 on,
+# its mark bit also decides config_valid.
+bound_crossing 1064.0 [get_cells u_regs.u_line_config.config_copy*] \
+                      [get_cells {u_regs.u_line_config.config_out* u_regs.u_line_config.config_valid*}]
 
 # ============================================================================
 # Configuration transfers, cfg to core

@@ -104,7 +104,10 @@ eco3-synth:
 # reset, and the core's flush handshake. The root gates and pulse gates get
 # new enable logic, and the frame-map order adds two registers. equiv proves
 # every other register unchanged against the patched netlist.
-ECO3_REGISTERS := u_regs.u_line_config.* u_regs.u_core_config.* \
+ECO3_REGISTERS := u_regs.u_line_config.config_out* u_regs.u_line_config.config_valid* \
+                  u_regs.u_line_config.config_copy* u_regs.u_line_config.sending* \
+                  u_regs.u_core_config.config_out* u_regs.u_core_config.config_copy* \
+                  u_regs.u_core_config.sending* \
                   u_regs.line_pending* u_regs.core_pending* u_regs.core_map_changed* u_regs.cfg_rdata* \
                   u_regs.line_clear_pending* u_regs.line_clear_toggle* \
                   u_regs.core_clear_pending* u_regs.core_clear_toggle* \
@@ -149,13 +152,14 @@ eco3-start:
 	cp $(addprefix $(dir $(ECO3_START)),$(ECO_CARRIED)) $(ECO3_RESULTS)
 	cp $(ECO3_SYNTH_RESULTS)/1_2_yosys.v $(ECO3_SYNTH_RESULTS)/1_2_yosys.sdc $(ECO3_RESULTS)
 	cp $(ECO3_START) $(ECO3_RESULTS)/eco3_start.odb
+	cp $(dir $(ECO3_START))/6_final.spef $(ECO3_RESULTS)/eco3_start.spef
 	cp $(dir $(ECO3_START))/6_final.sdc $(ECO3_RESULTS)/eco3_start.sdc
 	cp $(dir $(ECO3_START))/6_final.sdc $(ECO3_RESULTS)/5_route.sdc
 
 eco3-apply: eco3-cones
 	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco3 \
 	  ECO_NAME=eco3 ECO_CONES=$(CURDIR)/$(ECO3_CONES) ECO_REROUTE=$(CURDIR)/flow/eco3_reroute.txt \
-	  ECO_SPARES= ECO_REPORT=$(ECO3_REPORT)
+	  ECO_SPARES= ECO_REPORT=$(ECO3_REPORT) ECO_SDC=$(CURDIR)/flow/eco3_constraints.sdc ECO_HOLD_MARGIN=20
 	test -s $(ECO3_RESULTS)/5_route.odb
 
 eco3-finish:

@@ -11,7 +11,9 @@
 # cells after the new cells are placed. The script writes 5_route.odb and, in
 # ECO_REPORT, the names of the cells it removed and added and the nets it
 # routed again. New cells and nets take ECO_NAME as their prefix, except new
-# registers, which keep their names from the patched netlist.
+# registers, which keep their names from the patched netlist. When
+# ECO_HOLD_MARGIN is set, hold is repaired on the new cones alone, after
+# ECO_SDC (if set) has added the constraints of the new paths.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_name $::env(ECO_NAME)
@@ -271,24 +273,9 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # A new register takes the clock net of the nearest register that shares
 # its clock in the patched netlist, so it hangs on a leaf of the released
-# tree.
+# tree. Its start place decides, before the repair and the legalization.
 foreach clock $eco_new_clocks {
   lassign $clock register_name siblings
   set inst     [$block findInst [escaped $register_name]]
@@ -313,6 +300,82 @@ foreach clock $eco_new_clocks {
   [$inst findITerm CLK] connect $clock_net
   puts "ECO: new register $register_name clocked from [$clock_net getName] beside [$nearest getName]"
 }
+
+# Hold on the new cones
+# A new cone loses the hold buffers that the flow put on the released one,
+# which matters on the crossings that shift mode times on tck_scan. The
+# released nets keep the start database's extracted parasitics, the new ones
+# none, which only lowers hold slack. Hold is judged at the new cones' end
+# points alone, and released nets are held untouched, so the repair can only
+# buffer nets of the new cones. Its buffers join the new cells.
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  source $::env(ECO_SDC)
+}
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+  read_spef $::env(RESULTS_DIR)/${eco_name}_start.spef
+
+  set judged [dict create]
+  foreach target $eco_targets {
+    dict set judged [[find_inst [lindex $target 0]] getName] 1
+  }
+  foreach clock $eco_new_clocks {
+    dict set judged [escaped [lindex $clock 0]] 1
+  }
+  set unjudged {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile)} $master] && ![dict exists $judged [$inst getName]]} {
+      lappend unjudged [get_cells [$inst getName]]
+    }
+  }
+  set_false_path -hold -to $unjudged
+  set_false_path -hold -to [all_outputs]
+
+  set new_nets [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match "${eco_name}_net*" [$net getName]]} {
+        dict set new_nets [$net getName] 1
+      }
+    }
+  }
+  set released_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
+      lappend released_nets [get_nets [$net getName]]
+    }
+  }
+  set_dont_touch $released_nets
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  unset_dont_touch $released_nets
+
+  set new_names [dict create]
+  foreach inst $added {
+    dict set new_names [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 
 if {$::env(ECO_SPARES) ne ""} {
   source $::env(ECO_SPARES)

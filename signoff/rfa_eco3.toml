@@ -21,17 +21,17 @@ gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
 # ============================================================================
 
 # The patched netlist's cones of the changed registers and gate enables hold
-# 808 cells, two of them new registers, and the released ones 814, the most
-# that can fall dead. ECO 2's route moved 2.4 nets for each net it was given;
-# the ECO gives about 1,200 (the new cells' nets, the leaf nets and two clock
-# leaf nets).
+# 776 cells, two of them new registers, and the released ones 782, the most
+# that can fall dead. Hold repair on the new cones adds buffers: 93 in a trial
+# on release 1.1's final database, and up to 124 are allowed. ECO 2's route
+# moved 2.4 nets for each net it was given; the trial gave about 1,330.
 [[goal]]
 figure = "cells_added"
-max    = 808
+max    = 900
 
 [[goal]]
 figure = "cells_removed"
-max    = 814
+max    = 782
 
 [[goal]]
 figure = "cells_resized"
@@ -43,4 +43,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3000
+max    = 3500
