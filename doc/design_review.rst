@@ -259,7 +259,11 @@ the following table.
      - None in ECO 2, since removing it needs a change in both fast domains. ECO 3 orders the frame-map
        change: the line takes the map first and holds its rows, the core's landing flushes the buffers, and
        cfg then releases the line (RFA Specification, section 6).
-     - ECO 3's bench; ``make map-order-sim``, which fails on release 1.3 (``make map-order-sim-release13``)
+     - ``make map-order-sim``, which fails on release 1.3 with rows read under another map
+       (``make map-order-sim-release13``). ECO 3's bench makes the change with a backlog in the
+       ``backpressure`` run, where release 1.3 fails only through the gap row of the flush: there the core
+       confirms alignment only at the third tagged frame start after its restart, and 127 rows of 64-row
+       frames hold two, so no word of an old frame left at the ports
 
 ECO 3
 =====

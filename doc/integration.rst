@@ -70,10 +70,6 @@ The block relies on the chip for the conditions in the following list.
   there.
 - The host keeps ``egr_ready`` high often enough for the buffers not to overflow (RFA Specification,
   section 9).
-- A change of FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS under traffic is written after ``egr_ready`` has been
-  high for at least one frame, or while the line is down. With rows of the old frame map still in the
-  buffers, words of old frames can leave with the new map and no counter shows it (RFA Interface, section
-  6, and RFA Design Review, E7).
 - The static IR drop of the chip grid up to the M9 pins of the block is budgeted at chip level. It adds to
   the drop inside the block, whose limit is given in the RFA Specification, section 13.4.
 
