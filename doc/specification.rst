@@ -1442,7 +1442,11 @@ of the two ``clk_core`` pulses moves the held words one place.
 
 The self-checking testbench is written from this specification and the RFA Interface, and checks each
 transferred client word against the reference model. It has the twelve runs listed in the following table,
-each of which ends with a pass or fail line. Sign-off runs them on the RTL and on the netlists.
+each of which ends with a pass or fail line. Sign-off runs them on the RTL and on the netlists. In every run,
+from ECO 3 on, the egress ports must be low from the first ``clk_core`` edge of a core reset and the
+register port from the first ``clk_cfg`` edge of a cfg reset, power-up included, and after a frame-map change
+or a cfg or core reset a new stream must start at a frame that began after it. The RTL runs start every
+register at zero, and the netlist runs of sign-off from random values.
 
 .. list-table::
    :header-rows: 1
@@ -1463,7 +1467,9 @@ each of which ends with a pass or fail line. Sign-off runs them on the RTL and o
    * - OTUC
      - OTUC mode at several OTUC_COLUMNS values, with latency
    * - back-pressure
-     - random and long ``egr_ready`` low, no word lost, repeated or changed while presented, skid assertion
+     - random and long ``egr_ready`` low, no word lost, repeated or changed while presented, skid assertion.
+       With ECO 3 the run also changes CONTROL both ways, PAD_WORDS 7 to 3 and back, and FRAME_ROWS 64 to 128
+       (RFA Design Review, E7) with a backlog of about 120 rows behind a low ``egr_ready``
    * - overflow
      - ``egr_ready`` held low long enough to overflow mid-frame, only whole frames delivered, DROPPED_ROWS,
        the overflow flag and recovery
@@ -1472,9 +1478,14 @@ each of which ends with a pass or fail line. Sign-off runs them on the RTL and o
        during line loss, with a non-default configuration, and an access at every port in the first cycle
        after the reset ends
    * - core reset
-     - the same for ``rst_core_n``
+     - the same for ``rst_core_n``. With ECO 3 also a reset 0.3 ns after a ``clk_core`` edge with 4 x 100GbE
+       drained, ``egr_client`` at 3 and the egress gate closed
    * - cfg reset
-     - the same for ``rst_cfg_n``, including the resend of the defaults to both domains with their gates closed
+     - the same for ``rst_cfg_n``, including the resend of the defaults to both domains with their gates
+       closed. With ECO 3 also a reset 1 ns after a ``clk_cfg`` edge with the port idle after a VERSION read,
+       and resets under traffic at several rows of the frame in OTUC (FRAME_ROWS 91, PAD_WORDS 7,
+       OTUC_COLUMNS 5) and in 4 x 100GbE (FRAME_ROWS 124), where only words formed with the map in force may
+       leave until the defaults land
    * - ``ing_sof`` errors
      - disagreeing ``ing_sof``, reload on the third, a run cleared by an agreeing one, an ``ing_sof`` with no
        valid word, 7 and 8 words per cycle across frame ends, and a reload in 4 x 100GbE mode with partial words
@@ -1510,9 +1521,24 @@ Besides the testbench, the project runs the checks in the following table with s
    * - controller simulation
      - a zero-delay simulation of the RTL and of a netlist that runs the programming sequence of the RFA
        Integration Notes, section 6, cycle by cycle, in which each controller must give one launch and one
-       capture pulse per capture and no pulse or glitch when ``scan_en`` switches (``make controller-sim``).
-       Every pattern loads every chain in full, so no unknown datapath value of the four-state netlist reaches
-       the gate enable registers.
+       capture pulse per capture and no pulse or glitch when ``scan_en`` switches (``make controller-sim``,
+       and ``make controller-sim-eco3`` on ECO 3's RTL and netlist). Every pattern loads every chain in full,
+       so no unknown datapath value of the four-state netlist reaches the gate enable registers. The reset
+       hold counters and root gate enables, loaded with values other than their reset values, must keep
+       their computed values through the capture with the reset ports held high. The sequence of releases
+       1.1 to 1.3, with the reset ports held low, must fail this (``make controller-sim-resets-low``).
+   * - status snapshot crossing
+     - a zero-delay simulation of ``rfa_status_link`` with its synchronizers (``make status-link-sim``), in
+       which a core reset is swept over a status read (27,840 cases of start, width, flag delay and clock
+       phase). The snapshot word must not change from the fast acknowledge to the fall of the request, nor
+       within 1.0 ns of a capturing ``clk_cfg`` edge, and a read answers the snapshot of its request or 0.
+       Release 1.3's link must fail it (``make status-link-sim-release13``).
+   * - frame-map order
+     - a simulation of the block with a record of the frame length under which each buffer row was written,
+       checked when the core reads the row, over map changes, resets of each domain at each stage of a
+       change and random mixes of writes, resets and back-pressure (``make map-order-sim``). Release 1.3
+       (``make map-order-sim-release13``) and a release of the line's hold by a core toggle
+       (``make map-order-sim-toggle``) must fail it.
    * - measured figures
      - clock insertion and skew of ``clk_line`` and ``clk_core`` at the slow and fast corners, line-down power
        against full load, the SLVT share of cells, and the utilization

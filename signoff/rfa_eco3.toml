@@ -17,6 +17,18 @@ odb   = "build/flow/results/asap7/rfa/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/rfa/$variant/6_final.gds"
 
 # ============================================================================
+# Frozen layout
+# ============================================================================
+
+# Placement is held by the goals below: no released cell moved, and no more
+# removed than the released cones hold.
+[frozen]
+start  = "build/flow/results/asap7/rfa/$start/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["*core_map_in_flight*", "*config_copy*20*"]
+reason = "the two registers that the ECO adds, which hang on leaf nets of the released clock tree"
+
+# ============================================================================
 # ECO size
 # ============================================================================
 
