@@ -113,7 +113,8 @@ ECO3_SCRIPTS   := $(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS)) 
                   status-link-sim status-link-sim-release13 controller-sim-resets-low
 
 .PHONY: signoff signoff-ecos signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
-        eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run eco3-flow eco3-signoff-run
+        eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run eco3-flow eco3-signoff-run \
+        eco3-signoff-scripts eco3-handoff-check
 
 signoff:
 	mkdir -p build
@@ -152,13 +153,12 @@ signoff-ecos:
 	wait $$bench || status=1; \
 	cat build/eco2_report.log build/eco2_bench.log build/eco2_signoff_run.log; \
 	$(MAKE) eco3-report > build/eco3_report.log 2>&1 & report=$$!; \
-	$(MAKE) signoff-scripts $(ECO3_SIGNED) SIGNED_SCRIPTS="$(ECO3_SCRIPTS)" \
-	  > build/eco3_scripts.log 2>&1 & scripts=$$!; \
+	$(MAKE) eco3-signoff-scripts > build/eco3_scripts.log 2>&1 & scripts=$$!; \
 	$(MAKE) eco3-signoff-run > build/eco3_signoff_run.log 2>&1 || status=1; \
 	$(MAKE) metal-trial metal-trial-signoff > build/metal_trial.log 2>&1 & trial=$$!; \
 	wait $$report || status=1; \
 	wait $$scripts || status=1; \
-	$(MAKE) signoff-handoff-check $(ECO3_SIGNED) || status=1; \
+	$(MAKE) eco3-handoff-check || status=1; \
 	wait $$trial || status=1; \
 	cat build/eco3_report.log build/eco3_scripts.log build/eco3_signoff_run.log build/metal_trial.log; \
 	$(MAKE) signoff-digests || status=1; \
@@ -196,6 +196,13 @@ eco3-flow:
 eco3-signoff-run:
 	rm -rf $(SIGNOFF_OUT)/eco3_full
 	$(SIGNOFF) run $(ECO3_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco3_full
+
+# The project's scripts and the hand-off views of the current release
+eco3-signoff-scripts:
+	$(MAKE) signoff-scripts $(ECO3_SIGNED) SIGNED_SCRIPTS="$(ECO3_SCRIPTS)"
+
+eco3-handoff-check:
+	$(MAKE) signoff-handoff-check $(ECO3_SIGNED)
 
 signoff-scripts:
 	status=0; \
