@@ -193,7 +193,8 @@ eco3-flow: FLOW_THREADS := 8
 eco3-flow:
 	$(MAKE) eco3 FLOW_THREADS=$(FLOW_THREADS)
 
-eco3-signoff-run:
+# The sign-off bench reads the patched copy of rtl/ and tb/.
+eco3-signoff-run: eco3-src
 	rm -rf $(SIGNOFF_OUT)/eco3_full
 	$(SIGNOFF) run $(ECO3_CONFIG) -j 8 --record --out $(SIGNOFF_OUT)/eco3_full
 
