@@ -129,7 +129,8 @@ signoff:
 # Everything after the release's build: its sign-off run, ECO 1, ECO 2,
 # ECO 3, the scripts and the checks. The metal-only trial's route waits for
 # ECO 3's sign-off run, since a route beside two sign-off runs overran the
-# machine's 47 GB once. ECO 2's benches run beside ECO 3's build.
+# machine's 47 GB once. ECO 2's benches follow its sign-off run, whose
+# bench reads the copy that they rebuild.
 signoff-ecos:
 	status=0; \
 	$(MAKE) signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
@@ -146,11 +147,10 @@ signoff-ecos:
 	cat build/eco1_report.log build/eco1_signoff_run.log; \
 	$(MAKE) eco2-signoff-run > build/eco2_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) eco2-report > build/eco2_report.log 2>&1 & report=$$!; \
-	$(MAKE) eco2-bench-release12 eco2-bench > build/eco2_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) eco3-flow || status=1; \
 	wait $$run || status=1; \
 	wait $$report || status=1; \
-	wait $$bench || status=1; \
+	$(MAKE) eco2-bench-release12 eco2-bench > build/eco2_bench.log 2>&1 || status=1; \
 	cat build/eco2_report.log build/eco2_bench.log build/eco2_signoff_run.log; \
 	$(MAKE) eco3-report > build/eco3_report.log 2>&1 & report=$$!; \
 	$(MAKE) eco3-signoff-scripts > build/eco3_scripts.log 2>&1 & scripts=$$!; \
