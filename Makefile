@@ -41,10 +41,10 @@ mutants:
 # Continuous integration
 # ============================================================================
 
-# ECO 3's controller case runs with the chains of the placed base design,
-# which ECO 3 keeps.
-CI_ECO3_CHECKS := status-link-sim status-link-sim-release13 controller-sim-resets-low \
-                  ECO3_SIM_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+# ECO 3's checks that need no layout. Its controller case runs after the
+# flow, with the chains of the placed base design, which ECO 3 keeps.
+CI_ECO3_CHECKS := status-link-sim status-link-sim-release13 map-order-sim map-order-sim-release13 \
+                  map-order-sim-toggle
 
 # The flow stops after detailed placement, since keep-outs and pin sides
 # hold only for a legal placement; the checks read that database.
@@ -55,18 +55,22 @@ CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 # The testbench checks, ECO 3's bench and the flow share nothing, so they
 # run side by side. ECO 3's copy holds the patches of ECO 1 and ECO 2, whose
 # own benches run in make signoff. ECO 3's bench first runs on release
-# 1.3's RTL, where it must fail, and then on ECO 3's. The status link and
-# controller checks of ECO 3 follow, each also on the input it must fail.
+# 1.3's RTL, where it must fail, and then on ECO 3's. ECO 3's own checks run
+# beside them, each also on the input it must fail, and its controller case
+# after the flow, whose chains it reads.
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
 	$(MAKE) eco3-bench-release13 eco3-bench > build/ci_eco3_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) $(CI_ECO3_CHECKS) > build/ci_eco3_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
 	wait $$eco; eco_status=$$?; \
-	cat build/ci_mutants.log build/ci_eco3_bench.log; \
-	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0
-	$(MAKE) ci-early ci-floorplan latency-bound-check $(CI_ECO3_CHECKS)
+	wait $$checks; checks_status=$$?; \
+	cat build/ci_mutants.log build/ci_eco3_bench.log build/ci_eco3_checks.log; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$eco_status -eq 0 && test $$checks_status -eq 0
+	$(MAKE) ci-early ci-floorplan latency-bound-check controller-sim-resets-low \
+	  ECO3_SIM_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
 # CI pins its own thread counts, so that its runs repeat.
 ci-flow: FLOW_THREADS := 8
@@ -110,7 +114,8 @@ ECO3_SIGNED    := SIGNED_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(CURDIR)/build/han
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco3_full \
                   HANDOFF_SDC_FILES="$(HANDOFF_SDC_FILES_ECO3)" ECO3_SIM_NETLIST=$(ECO3_RESULTS)/6_final.v
 ECO3_SCRIPTS   := $(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS)) spare-map spare-map-case \
-                  status-link-sim status-link-sim-release13 controller-sim-resets-low
+                  status-link-sim status-link-sim-release13 controller-sim-resets-low \
+                  map-order-sim map-order-sim-release13 map-order-sim-toggle
 
 .PHONY: signoff signoff-ecos signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
         eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run eco3-flow eco3-signoff-run \

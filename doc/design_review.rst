@@ -301,23 +301,26 @@ by reading only. The faults found are listed in the following table.
        mark. The toggle and its crossing are gone.
      - ``make map-order-sim``; ``make map-order-sim-toggle`` fails on the toggle release
    * - E9
-     - With the toggle release, a core reset of 0.5 ns that cleared a toggle at 1 released a line that had
-       just landed a map held, and the core then read 14 rows written under the new map with the old one.
+     - With the toggle release, a core reset that cleared a toggle at 1, while a core transfer of the old map
+       was still under way, released a line that had just landed a new map held. The core then landed the
+       old map after the reset and read 14 rows written under the new map with it.
      - low
      - As for E8.
      - As for E8
    * - E10
-     - Found when the first release by cfg ran in the bench: the release was skipped when a new core transfer
-       started in the cycle in which the map transfer completed, so after power-up the line stayed held and
-       no run acquired.
+     - Found when the first release by cfg ran: the release was skipped when a new core transfer started in
+       the cycle in which the map transfer completed. In the bench the line then stayed held after power-up
+       and no run acquired, and in the map-order simulation a core reset at the flush stage left the line
+       held in 8 of 326 runs.
      - high
      - The release fires on the completion of the map transfer alone.
-     - Every run of ECO 3's bench
+     - Every run of ECO 3's bench; ``make map-order-sim``
    * - E11
      - Found while E10 was traced: CONFIG_STATUS read 0 for about three cfg cycles between the end of the
        core's map transfer and the line's release, so a host that waits for 0 could go on while the line was
        still held.
      - low
      - The line's pending bit also stays set while a core map transfer is under way.
-     - None. Found by reading the RTL and not simulated: the bench passed without the fix
+     - ``make map-order-sim``, which requires CONFIG_STATUS to read 0 only once both copies are valid, and
+       failed 69 of 279 runs without the fix. ECO 3's bench passed without it
 

@@ -107,6 +107,93 @@ status-link-sim-release13:
 	echo "PASS: the status link check fails on release 1.3 with the word taken again 0.5 ns before capture"
 
 # ============================================================================
+# Frame-map order
+# ============================================================================
+
+# Map changes against resets, writes and back-pressure on a copy of rtl/
+# with the RTL patches up to ECO 3: Verilator with a random power-up state
+# on the full set of runs, and Icarus with a four-state power-up on the
+# short set. Both run, and the target fails if either fails.
+MAP_ORDER_SRC     ?= build/map_order/eco3
+MAP_ORDER_PATCHES ?= $(ECO3_RTL_PATCHES)
+MAP_ORDER_TOOLS   ?= verilator icarus
+MAP_ORDER_RELEASE := build/map_order/release13
+MAP_ORDER_TOGGLE  := build/map_order/toggle
+MAP_ORDER_SUMMARY := ^(map_order_sim|MAP ORDER SIM|Failure kinds|Verdicts| +[0-9]+ [A-Za-z0-9_]+$$)
+
+.PHONY: map-order-sim map-order-sim-release13 map-order-sim-toggle
+
+map-order-sim:
+	test -n "$(MAP_ORDER_PATCHES)"
+	rm -rf $(MAP_ORDER_SRC)
+	mkdir -p $(MAP_ORDER_SRC)
+	cp -r rtl $(MAP_ORDER_SRC)
+	for patch in $(MAP_ORDER_PATCHES); do \
+	  patch -d $(MAP_ORDER_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	status=0; \
+	for tool in $(MAP_ORDER_TOOLS); do \
+	  runs=full; \
+	  if [ $$tool = icarus ]; then runs=short; fi; \
+	  MAP_ORDER_SIM_TOOL=$$tool MAP_ORDER_SIM_RUNS=$$runs MAP_ORDER_SIM_WORK=$(MAP_ORDER_SRC)/$$tool \
+	    scripts/map_order_sim.sh $(MAP_ORDER_SRC) || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.3 lets the line write rows with a new map while the core still
+# reads the buffered ones with the old map (RFA Design Review, E7). The
+# change under traffic and the case of E7 (64 to 128 rows behind a full
+# buffer) must read such rows. Release 1.3 also lacks the other changes of
+# ECO 3, so a run may also fail on outputs not low in reset (the root gates
+# stay closed), a core map that a cfg reset changes without a restart, a
+# line hold that never comes, or a counter clear that acts at once. No run
+# may fail in any other way or end without a verdict.
+map-order-sim-release13:
+	@mkdir -p $(dir $(MAP_ORDER_RELEASE))
+	@$(MAKE) --no-print-directory map-order-sim MAP_ORDER_SRC=$(MAP_ORDER_RELEASE) MAP_ORDER_TOOLS=verilator \
+	  MAP_ORDER_PATCHES="$(filter-out eco/eco3_rtl.patch,$(ECO3_RTL_PATCHES))" > $(MAP_ORDER_RELEASE).log 2>&1; \
+	status=$$?; \
+	results=$(MAP_ORDER_RELEASE)/verilator/results.txt; \
+	grep -E "$(MAP_ORDER_SUMMARY)" $(MAP_ORDER_RELEASE).log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the map order simulation passed on release 1.3"; exit 1; fi; \
+	if [ ! -s $$results ]; then echo "FAIL: the map order simulation gave no results on release 1.3"; exit 1; fi; \
+	for case in "+test=traffic" "+test=backlog +from=64 +to=128"; do \
+	  if ! awk -F " :: " -v args="$$case" '$$2 == args && /kinds=[a-z_,]*row_map/ { n++ } END { exit !n }' $$results; then \
+	    echo "FAIL: $$case read no row with another map on release 1.3"; exit 1; fi; \
+	done; \
+	if grep -v "^RUN [0-9]* PASS " $$results \
+	     | grep -vE "^RUN [0-9]+ FAIL rows=[0-9]+ kinds=((row_map|reset_port|restart|stage|counters),?)+ :: " | grep -q .; then \
+	  echo "FAIL: runs failed for another reason on release 1.3"; exit 1; fi; \
+	echo "PASS: the map order simulation fails on release 1.3 with rows read with another map" \
+	  "in $$(grep -c "kinds=[a-z_,]*row_map" $$results) runs"
+
+# ECO 3 with the line released by a toggle from the core instead of a word
+# from cfg (RFA Design Review, E8 and E9). Two cases must fail: a second
+# core reset right after the core lands the map leaves the line held for
+# good while CONFIG_STATUS reads 0, and a core reset that catches an older
+# core transfer in flight releases the line early, so the core reads rows
+# of the new map with the old one. No run may fail in any other way.
+map-order-sim-toggle:
+	@mkdir -p $(dir $(MAP_ORDER_TOGGLE))
+	@$(MAKE) --no-print-directory map-order-sim MAP_ORDER_SRC=$(MAP_ORDER_TOGGLE) MAP_ORDER_TOOLS=verilator \
+	  MAP_ORDER_PATCHES="$(ECO3_RTL_PATCHES) tests/cases/map_order_toggle_release.patch" > $(MAP_ORDER_TOGGLE).log 2>&1; \
+	status=$$?; \
+	results=$(MAP_ORDER_TOGGLE)/verilator/results.txt; \
+	grep -E "$(MAP_ORDER_SUMMARY)" $(MAP_ORDER_TOGGLE).log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the map order simulation passed with the toggle release"; exit 1; fi; \
+	if [ ! -s $$results ]; then echo "FAIL: the map order simulation gave no results with the toggle release"; exit 1; fi; \
+	if ! grep -qE "^RUN [0-9]+ FAIL .*kinds=[a-z_,]*line_held[a-z_,]* :: \+test=stage.* \+again=core \+again_stage=core_land " $$results; then \
+	  echo "FAIL: no double core reset left the line held with the toggle release"; exit 1; fi; \
+	if ! grep -qE "^RUN [0-9]+ FAIL .*kinds=[a-z_,]*row_map[a-z_,]* :: \+test=gate_then_map " $$results; then \
+	  echo "FAIL: no core reset across an older core transfer read a row with another map with the toggle release"; exit 1; fi; \
+	if grep -v "^RUN [0-9]* PASS " $$results \
+	     | grep -vE "^RUN [0-9]+ FAIL rows=[0-9]+ kinds=((line_held|config_status|row_map),?)+ :: " | grep -q .; then \
+	  echo "FAIL: runs failed for another reason with the toggle release"; exit 1; fi; \
+	echo "PASS: the map order simulation fails with the toggle release: line held for good in" \
+	  "$$(grep -c "kinds=[a-z_,]*line_held" $$results) runs, rows read with another map in" \
+	  "$$(grep -c "kinds=[a-z_,]*row_map" $$results) runs"
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 
