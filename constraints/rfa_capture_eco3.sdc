@@ -51,6 +51,12 @@ set_output_delay {*}$cfg_arrival -min 0.0    $register_outputs
 set scan_arrival [at_mean_arrival tck_scan]
 set_input_delay  {*}$scan_arrival -max 4000.0 [get_ports {scan_in[31]}]
 set_input_delay  {*}$scan_arrival -min 0.0    [get_ports {scan_in[31]}]
+
+# With scan_en free, scan_in[31] reaches the at-speed bits through their
+# load mux, which takes it only while scan_en is high, in shift, where shift
+# mode times its hold. In capture scan_en is low at every tck_scan pulse and
+# the bits hold, which the controller simulation checks at every such pulse.
+set_false_path -hold -from [get_ports {scan_in[31]}] -to [get_cells {u_clocking.at_speed_line* u_clocking.at_speed_core*}]
 set_output_delay {*}$scan_arrival -max 4000.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$scan_arrival -min 0.0    [get_ports {scan_out[31]}]
 

@@ -664,7 +664,7 @@ release 1.1 reached 24.90. What changes for the chip is given in the following t
 8 Release 1.3
 =============
 
-Release 1.3 is release 1.2 with ECO 2, the last change to the base layers before tapeout. ECO 2 fixes the
+Release 1.3 is release 1.2 with ECO 2. ECO 2 fixes the
 frame-length load of the boundary tracker (RFA Design Review, E4) as a functional change on the routed
 database of release 1.2, and adds spare cells in the same database, so that a later fix can be made in the
 metal layers alone (section 9). What changes for the chip is given in the following table.
@@ -760,3 +760,44 @@ cluster's centre and the number of its spares that are free.
 
 .. include:: spare_map.rst
 
+10 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with ECO 3, a functional change made on the routed database of release 1.3 by
+the same cone scripts. It mends six faults of release 1.3: a reset now reaches the port registers behind a
+closed root gate on its first edge, a cfg reset no longer rebuilds words in the pipeline with the defaults,
+the status snapshot cannot change while cfg may capture it, a frame-map change never reads rows of the old
+map with the new one, the reset ports act as ordinary pattern inputs in test mode, and sign-off times the
+fall of ``scan_en`` (RFA Design Review, ECO 3). What changes for the chip is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change from release 1.3
+   * - Ports, pins, outline, abstract
+     - none. The ECO's sign-off holds ports, pin shapes, pin order and outline to release 1.3's database.
+   * - Clock trees
+     - the tree's cells and places are unchanged. Two new registers hang on leaf nets of the cfg tree, the
+       only new sinks.
+   * - Resets
+     - ``egr_valid``, ``egr_sof`` and ``egr_client`` are low from the first ``clk_core`` edge of a core reset,
+       and ``cfg_ack`` and ``cfg_rdata`` from the first ``clk_cfg`` edge of a cfg reset, power-up included.
+       Words in the pipeline at a cfg reset are completed with the frame map in force.
+   * - Frame-map changes
+     - need no condition on the host. A change reaches the line first, which drops words until the core
+       has the map and the buffers are flushed (RFA Specification, section 6). The line's pending bit of
+       CONFIG_STATUS stays set until the line is released, and both bits clear means the change is complete.
+   * - Test
+     - the reset ports are held high through shift and capture (section 6.5), and the capture SDC times the
+       fall of ``scan_en`` (section 4.1). Patterns must be generated again.
+   * - Netlist for chip LVS and simulation
+     - chip LVS must use the netlist of release 1.4.
+   * - Netlist, parasitics, timing views, hand-off SDCs
+     - written again from ECO 3's database. ``make signoff`` writes them into ``build/handoff_eco3``, with the
+       capture SDC written from ``constraints/rfa_capture_eco3.sdc``, and the hand-off SDC check compares
+       them with the ECO's sign-off run (section 5.2).
+   * - Scan
+     - the chains, their order and lengths are unchanged. The two new registers and the hold buffers of the
+       ECO are on no chain.

@@ -97,6 +97,16 @@ foreach leaf $eco_leaves {
   lassign $leaf net_name source
   if {[lindex $source 0] eq "port"} {
     set net [[$block findBTerm [lindex $source 1]] getNet]
+    # The flow buffers every input port, so a new cell takes the net behind
+    # the port's buffer.
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
   } else {
     set net [[[find_inst [lindex $source 1]] findITerm [lindex $source 2]] getNet]
   }

@@ -32,17 +32,3 @@ scheme = "other"
 from   = ["rst_line_n", "rst_core_n", "rst_cfg_n"]
 modes  = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so each reset port is a pattern input of its domain that the tester changes only in shift cycles"
-
-# scan_en is held by case analysis in the other modes.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["scan_en"]
-to     = ["u_clocking.u_controller_line.u_scan_en_sync.stage1*", "u_clocking.u_controller_core.u_scan_en_sync.stage1*"]
-modes  = ["capture"]
-reason = "each clock controller takes the fall of scan_en through a two-stage synchronizer on its PLL clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_en"]
-modes  = ["capture"]
-reason = "scan_en drives the SE pins of the scan flops and clock gates, and the capture SDC bounds its fall to reach them before the launch edge of each domain"

@@ -215,6 +215,23 @@ module controller_tb;
       $display("CONTROLLER FAIL at %0.3f ns: %s", $realtime, message);
   endtask
 
+  // controller chain held in capture
+  // The capture SDC drops the hold check from scan_in[31], because the
+  // at-speed bits load only while scan_en is high. Bit B shows at scan_out[31];
+  // bit A shows in the pulse counts of the following capture.
+  logic chain_before;
+
+  always @(negedge tck_scan) begin
+    chain_before = scan_out[31];
+  end
+
+  always @(posedge tck_scan) begin
+    #0.1;
+    if (test_mode && !scan_en && scan_out[31] !== chain_before)
+      fail($sformatf("scan_out[31] changed from %b to %b on a tck_scan edge with scan_en low",
+                     chain_before, scan_out[31]));
+  end
+
   // parent clock in the present mode
   function automatic int parent_of(int index);
     case (index)
