@@ -100,8 +100,13 @@ foreach leaf $eco_leaves {
     # The flow buffers every input port, so a new cell takes the net behind
     # the port's buffer.
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getInst] getMaster] getName]]} {
-      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[llength $loads] == 1} {
+      set port_buffer [[lindex $loads 0] getInst]
+    } else {
+      set port_buffer ""
+    }
+    if {$port_buffer ne "" && [string match "BUF*" [[$port_buffer getMaster] getName]]} {
+      foreach iterm [$port_buffer getITerms] {
         if {[$iterm isOutputSignal]} {
           set net [$iterm getNet]
         }
