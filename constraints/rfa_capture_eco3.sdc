@@ -56,7 +56,8 @@ set_input_delay  {*}$scan_arrival -min 0.0    [get_ports {scan_in[31]}]
 # load mux, which takes it only while scan_en is high, in shift, where shift
 # mode times its hold. In capture scan_en is low at every tck_scan pulse and
 # the bits hold, which the controller simulation checks at every such pulse.
-set_false_path -hold -from [get_ports {scan_in[31]}] -to [get_cells {u_clocking.at_speed_line* u_clocking.at_speed_core*}]
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {scan_in[31]}] -to [get_cells {u_clocking.at_speed_line* u_clocking.at_speed_core*}]
+set_false_path -hold                        -from [get_ports {scan_in[31]}] -to [get_cells {u_clocking.at_speed_line* u_clocking.at_speed_core*}]
 set_output_delay {*}$scan_arrival -max 4000.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$scan_arrival -min 0.0    [get_ports {scan_out[31]}]
 
