@@ -150,3 +150,13 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing and in the GDS
      - 8,980 um2 cells with the spares, 56.19% of the core; 1029 cells added, 47 removed
+   * - 015
+     - `015 ECO 3 on release 1.3 <015_eco3.rst>`_
+     - releases 1.1 to 1.3 again from a clean clone (same digests); ECO 3 to GDS (incremental route) and its
+       whole sign-off run (SIGNOFF FAIL on one item, constrained)
+     - +7.7 (sign-off, func and capture, SS; release 1.3 +7.8)
+     - 0
+     - +10.0 (FF, every mode); +32.6 (SS)
+     - 0
+     - 0 in routing
+     - 8,992 um2 cells, 56.26% of the core; 860 cells added, 732 removed

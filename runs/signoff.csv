@@ -68,3 +68,26 @@ rfa_eco2,setup_slack_ns,0.007833
 rfa_eco2,synth_cells,55477
 rfa_eco2,timed_endpoints,65812
 rfa_eco2,wire_length_um,477046
+rfa_eco3,bench_client_gbps,442.4
+rfa_eco3,bench_drop_400_end_ns,8425.4
+rfa_eco3,bench_drop_400_start_ns,7425.4
+rfa_eco3,bench_drop_quad_end_ns,11533.3
+rfa_eco3,bench_drop_quad_start_ns,10533.3
+rfa_eco3,bench_idle_end_ns,5463.4
+rfa_eco3,bench_idle_start_ns,3363.4
+rfa_eco3,bench_latency_cycles,18.29
+rfa_eco3,bench_load_end_ns,3066.9
+rfa_eco3,bench_load_start_ns,866.9
+rfa_eco3,cell_area_um2,8992.49
+rfa_eco3,core_area_um2,20185.3
+rfa_eco3,die_area_um2,22119.6
+rfa_eco3,excepted_endpoints,24683
+rfa_eco3,exceptions,90
+rfa_eco3,hold_slack_ns,0.010016
+rfa_eco3,max_delays_ns,31.894
+rfa_eco3,period_ns,1
+rfa_eco3,power_mw,102.167
+rfa_eco3,setup_slack_ns,0.007676
+rfa_eco3,synth_cells,55449
+rfa_eco3,timed_endpoints,76179
+rfa_eco3,wire_length_um,480374
