@@ -114,6 +114,9 @@ utilization 56.26%; IR drop 1.33%; latency 18.29 cycles at the workload, 23.83 w
 mutants 86.7% (75.0% in control). ``make clock-report``: ``clk_line`` 263.4 / 35.2 ps slow, 173.2 / 27.3 ps
 fast, ``clk_core`` 289.2 / 55.7 ps slow, 191.2 / 38.1 ps fast. SLVT 7.12%. The hand-off SDC check passed.
 
+.. image:: img/015_eco3_units.png
+   :alt: Placement by unit with the spare clusters, and the routed layout of ECO 3
+
 Scripts that failed
 ===================
 

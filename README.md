@@ -8,7 +8,7 @@ PCS. It is one flat hardened block in ASAP7 with eight `fakeregfile_128x64` SRAM
 each fast domain, four root clock gates and a register port on `clk_cfg`. It is timed in three modes:
 `func`, `shift` and `capture`.
 
-![Placement by unit with the spare clusters in black, and the routed layout, ECO 2, run 014](runs/img/014_eco2_units.png)
+![Placement by unit with the spare clusters in black, and the routed layout, ECO 3, run 015](runs/img/015_eco3_units.png)
 
 Release 1.4 is release 1.3 with ECO 3 and is **not signed off**. ECO 3 mends six faults of release 1.3
 (RFA Design Review, ECO 3): an asserted reset now opens the root and pulse gates at once, so the port
