@@ -112,8 +112,11 @@ ECO2_SIGNED    := SIGNED_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(CURDIR)/build/han
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco2_full
 ECO3_SIGNED    := SIGNED_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(CURDIR)/build/handoff_eco3 \
                   HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco3_full \
-                  HANDOFF_SDC_FILES="$(HANDOFF_SDC_FILES_ECO3)" ECO3_SIM_NETLIST=$(ECO3_RESULTS)/6_final.v
-ECO3_SCRIPTS   := $(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS)) spare-map spare-map-case \
+                  HANDOFF_SDC_FILES="$(HANDOFF_SDC_FILES_ECO3)" ECO3_SIM_NETLIST=$(ECO3_RESULTS)/6_final.v \
+                  ECO3_SIM_CHAINS=$(ECO3_RESULTS)/scan_chains.txt SPARE_ODB=$(ECO3_RESULTS)/6_final.odb \
+                  SPARE_MAP=$(CURDIR)/build/eco3/spare_map.csv SPARE_DOC=$(CURDIR)/build/eco3/spare_map.rst
+ECO3_SCRIPTS   := $(subst idle-power,idle-power-eco3,$(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS))) \
+                  spare-map spare-map-case \
                   status-link-sim status-link-sim-release13 controller-sim-resets-low \
                   map-order-sim map-order-sim-release13 map-order-sim-toggle
 

@@ -44,7 +44,15 @@ fi
 # Testbench on the netlist
 # ============================================================================
 
-bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# POWER_DESIGN names the design list whose bench runs, design.json by default.
+bench_design=${POWER_DESIGN:-design.json}
+bench_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$bench_design")
+for file in $bench_files; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: bench file $file of $bench_design not found"
+    exit 1
+  fi
+done
 
 echo "idle_power: building the workload on $work/rfa.v"
 verilator --binary --timing --trace-vcd --trace-underscore -j "$threads" \
