@@ -799,5 +799,5 @@ fall of ``scan_en`` (RFA Design Review, ECO 3). What changes for the chip is giv
        capture SDC written from ``constraints/rfa_capture_eco3.sdc``, and the hand-off SDC check compares
        them with the ECO's sign-off run (section 5.2).
    * - Scan
-     - the chains, their order and lengths are unchanged. The two new registers and the hold buffers of the
-       ECO are on no chain.
+     - the two new registers are scan flops on chain 30, the cfg chain, which grows from 161 to 163 flops
+       and still inverts (RFA Specification, section 15). Every other chain is unchanged.

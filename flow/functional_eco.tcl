@@ -11,7 +11,8 @@
 # cells after the new cells are placed. The script writes 5_route.odb and, in
 # ECO_REPORT, the names of the cells it removed and added and the nets it
 # routed again. New cells and nets take ECO_NAME as their prefix, except new
-# registers, which keep their names from the patched netlist. When
+# registers, which keep their names from the patched netlist, become scan
+# flops on the chain of a neighbour and are added to scan_chains.txt. When
 # ECO_HOLD_MARGIN is set, hold is repaired on the new cones alone, after
 # ECO_SDC (if set) has added the constraints of the new paths.
 
@@ -150,6 +151,12 @@ foreach cell $eco_cells {
   }
   if {[dict exists $new_registers $cell_name]} {
     set inst_name [escaped $cell_name]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive threshold]} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_${threshold}]
+      if {$master eq "NULL"} {
+        error "ECO: no scan twin for $master_name ($cell_name)"
+      }
+    }
   } else {
     set inst_name "${eco_name}_cell[string trim $cell_name _]"
   }
@@ -291,14 +298,22 @@ foreach inst $added {
 # A new register takes the clock net of the nearest register that shares
 # its clock in the patched netlist, so it hangs on a leaf of the released
 # tree. Its start place decides, before the repair and the legalization.
+# A new scan flop takes the nearest scan flop among them and joins that
+# flop's chain just ahead of it, on its scan-enable net, so that the chain
+# stays in one domain and its shift path runs between two sinks of one leaf.
+set scan_inserts [dict create]
 foreach clock $eco_new_clocks {
   lassign $clock register_name siblings
   set inst     [$block findInst [escaped $register_name]]
+  set scan     [string match SDFH* [[$inst getMaster] getName]]
   lassign [$inst getLocation] x y
   set nearest  ""
   set distance 0
   foreach sibling_name $siblings {
     if {[catch {find_inst $sibling_name} sibling]} {
+      continue
+    }
+    if {$scan && ![string match SDFH* [[$sibling getMaster] getName]]} {
       continue
     }
     lassign [$sibling getLocation] sibling_x sibling_y
@@ -314,6 +329,65 @@ foreach clock $eco_new_clocks {
   set clock_net [[$nearest findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   puts "ECO: new register $register_name clocked from [$clock_net getName] beside [$nearest getName]"
+
+  if {$scan} {
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "${eco_name}_net_scan_[dict size $scan_inserts]"]
+      [$inst findITerm QN] connect $output
+    }
+    set scan_input [[$nearest findITerm SI] getNet]
+    [$nearest findITerm SI] disconnect
+    [$inst findITerm SI] connect $scan_input
+    [$nearest findITerm SI] connect $output
+    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+    dict lappend scan_inserts [$nearest getName] [$inst getName]
+    puts "ECO: new register $register_name stitched ahead of [$nearest getName]"
+  }
+}
+
+# The chain list of the start database, written again at the end with each
+# new scan flop ahead of its neighbour. A chain's output inverts once per
+# flop.
+if {[dict size $scan_inserts] > 0} {
+  set chain_path  $::env(RESULTS_DIR)/scan_chains.txt
+  set chain_file  [open $chain_path]
+  set chain_lines [split [string trimright [read $chain_file] "\n"] "\n"]
+  close $chain_file
+
+  set comments {}
+  set chains   {}
+  foreach line $chain_lines {
+    if {[string match "#*" $line]} {
+      lappend comments $line
+    } elseif {[regexp {^chain (\d+) domain (\w+) length \d+ inverted [01]$} $line -> index domain]} {
+      lappend chains [list $index $domain {}]
+    } elseif {[string trim $line] ne "" && [llength $chains] > 0} {
+      set flops [lindex $chains end 2]
+      if {[dict exists $scan_inserts $line]} {
+        lappend flops {*}[dict get $scan_inserts $line]
+        dict unset scan_inserts $line
+      }
+      lappend flops $line
+      lset chains end 2 $flops
+    } else {
+      error "ECO: unreadable line in $chain_path: $line"
+    }
+  }
+  if {[dict size $scan_inserts] > 0} {
+    error "ECO: [dict keys $scan_inserts] on no chain of $chain_path"
+  }
+
+  set chain_output $comments
+  lappend chain_output "# New scan flops of $eco_name inserted by flow/functional_eco.tcl"
+  foreach chain $chains {
+    lassign $chain index domain flops
+    set length [llength $flops]
+    if {$length > 450} {
+      error "ECO: chain $index would hold $length flops"
+    }
+    lappend chain_output "chain $index domain $domain length $length inverted [expr {$length % 2}]" {*}$flops
+  }
 }
 
 # Hold on the new cones
@@ -521,3 +595,9 @@ close $report
 puts "ECO: [llength $added] cells added, [llength $removed] removed, [llength $rerouted] nets with new wires"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+if {[info exists chain_output]} {
+  set chain_file [open $chain_path w]
+  puts $chain_file [join $chain_output "\n"]
+  close $chain_file
+}
