@@ -1406,15 +1406,15 @@ inverts the shifted data.
      - ``tck_scan``
 
 In all, the line domain has 8 chains and 2,803 flops, the core domain 22 chains and 7,378 flops and the cfg
-domain one chain of 161 flops. A load takes 360 cycles of ``tck_scan``, 3.6 us at 100 MHz.
+domain one chain of 161 flops. A load takes 360 cycles of ``tck_scan``, 3.6 us at 100 MHz. The loading of
+chain 31 and the capture sequence are given in the RFA Integration Notes, section 6.
 
 A register that an ECO adds is built as the scan flop of its drive and threshold. It takes the clock leaf of
 the nearest scan flop of its clock in the patched netlist and joins that flop's chain just ahead of it, on the
 same ``SE`` net, so that its shift path runs between two sinks of one leaf. ECO 3 adds two cfg registers
 (``u_regs.core_map_in_flight`` ahead of ``u_regs.u_core_status.index_held[0]``, and
 ``u_regs.u_line_config.config_copy[20]`` ahead of ``config_copy[18]``), so chain 30 holds 163 flops from
-release 1.4 and still inverts. The ECO writes the chain list of its database again. The loading of
-chain 31 and the capture sequence are given in the RFA Integration Notes, section 6.
+release 1.4 and still inverts. The ECO writes the chain list of its database again.
 
 A shift acts differently on the RTL and on the stitched netlist, because the RTL holds no chains. What the
 ports show after a load is given in the following table, for a chain c of L flops.

@@ -7,7 +7,8 @@ Every implementation run that decided something is listed below, with its record
 reaches the stage that measures them. The main figures of the last whole sign-off run are kept in
 ``signoff.csv``, which ``signoff run --record`` writes. The RTL freeze is recorded in
 `RTL freeze <rtl_freeze.rst>`_ and the releases in `Release 1.0 <release_1.0.rst>`_,
-`Release 1.1 <release_1.1.rst>`_, `Release 1.2 <release_1.2.rst>`_ and `Release 1.3 <release_1.3.rst>`_.
+`Release 1.1 <release_1.1.rst>`_, `Release 1.2 <release_1.2.rst>`_, `Release 1.3 <release_1.3.rst>`_ and
+`Release 1.4 <release_1.4.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,13 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing
      - 8,992 um2 cells, 56.26% of the core; 860 cells added, 732 removed
+   * - 016
+     - `016 ECO 3 with scan, signed off <016_eco3_signoff.rst>`_
+     - releases 1.1 to 1.3 again (same digests); ECO 3 with its new registers on the cfg chain, to GDS; its
+       whole sign-off run (SIGNOFF PASS) and release bars; every project script passes
+     - +7.0 (sign-off, func and capture, SS)
+     - 0
+     - +8.0 (FF, every mode); +32.1 (SS)
+     - 0
+     - 0 in routing
+     - 8,993 um2 cells, 56.26% of the core; 859 cells added, 732 removed

@@ -78,16 +78,16 @@ rfa_eco3,bench_idle_start_ns,3363.4
 rfa_eco3,bench_latency_cycles,18.29
 rfa_eco3,bench_load_end_ns,3066.9
 rfa_eco3,bench_load_start_ns,866.9
-rfa_eco3,cell_area_um2,8992.49
+rfa_eco3,cell_area_um2,8992.54
 rfa_eco3,core_area_um2,20185.3
 rfa_eco3,die_area_um2,22119.6
-rfa_eco3,excepted_endpoints,24683
-rfa_eco3,exceptions,90
-rfa_eco3,hold_slack_ns,0.010016
+rfa_eco3,excepted_endpoints,24686
+rfa_eco3,exceptions,91
+rfa_eco3,hold_slack_ns,0.008025
 rfa_eco3,max_delays_ns,31.894
 rfa_eco3,period_ns,1
 rfa_eco3,power_mw,102.167
-rfa_eco3,setup_slack_ns,0.007676
+rfa_eco3,setup_slack_ns,0.006956
 rfa_eco3,synth_cells,55449
-rfa_eco3,timed_endpoints,76179
-rfa_eco3,wire_length_um,480374
+rfa_eco3,timed_endpoints,76187
+rfa_eco3,wire_length_um,480464
