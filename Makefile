@@ -118,7 +118,8 @@ ECO3_SIGNED    := SIGNED_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(CURDIR)/build/han
 ECO3_SCRIPTS   := $(subst idle-power,idle-power-eco3,$(subst controller-sim,controller-sim-eco3,$(SIGNED_SCRIPTS))) \
                   spare-map spare-map-case \
                   status-link-sim status-link-sim-release13 controller-sim-resets-low \
-                  map-order-sim map-order-sim-release13 map-order-sim-toggle
+                  map-order-sim map-order-sim-release13 map-order-sim-toggle \
+                  controller-sim-mutant map-order-sim-mutant
 
 .PHONY: signoff signoff-ecos signoff-flow signoff-run signoff-scripts signoff-handoff-check signoff-digests \
         eco1-flow eco1-signoff-run eco2-flow eco2-signoff-run eco3-flow eco3-signoff-run \

@@ -112,7 +112,7 @@ the controller muxes are held on their PLL inputs at their select pins, so that 
 The sign-off of releases 1.1 to 1.3 held ``scan_en`` at 0 in capture and did not time it. On the clock-tree
 database of the base flow, with parasitics estimated from the placement, the worst slack of these paths at
 SS was 2.17 ns in the line domain, 2.02 ns in the core domain, 5.00 ns in the cfg domain and 0.42 ns at the
-synchronizers. ECO 3's sign-off run (run 015) timed every such path in capture, and all met.
+synchronizers. ECO 3's sign-off runs (runs 015 and 016) timed every such path in capture, and all met.
 
 5 Hand-off views
 ================

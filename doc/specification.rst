@@ -1558,8 +1558,9 @@ Besides the testbench, the project runs the checks in the following table with s
 
 Sign-off draws mutants of the RTL and requires the testbench to catch 26 of 30 over all modules and 14 of 20
 in control logic. The runs of release 1.1 and of ECO 1 in run 013, and of ECO 2 in run 014, each caught 28
-and 16, with the same survivors. The survivors, and the reason that no test at the ports can see them, are given in the following
-table.
+and 16, with the same survivors. ECO 3's runs (runs 015 and 016) caught 26 and 15, its mutants drawn from
+the patched copy. The survivors, and the reason that the bench does not see them, are given in the following
+table. The three rows of ECO 3's run have no new bench test; two of them fail the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -1581,3 +1582,15 @@ table.
      - ``gb_sof`` is 0 whenever ``gb_valid`` is 0, so the extra write clears the flag only at block position
        0, where the next valid block overwrites it before any client word uses it. The change is equivalent at
        the ports, but the tool's proof did not finish within its time.
+   * - pulse start of the line controller held at 1 (ECO 3's run)
+     - The line domain gets PLL pulses all through capture. The bench's scan run checks the captured
+       state at the ports, not the pulse count. ``make controller-sim-mutant`` fails on it, with the start held
+       at 1 in both controllers.
+   * - core transfer of a frame map gated by the inverted busy of the line's transfer (ECO 3's run)
+     - The core can land a new map while the line still holds the old one, and can wait for good once the line
+       is idle. The bench's map changes do not reach that order at the ports. ``make map-order-sim-mutant``
+       fails on it (38 of 15,989 runs in run 016: the line held, rows read with another map).
+   * - the origin term of the frame-length load in the tracker held at 0 (ECO 3's run)
+     - From ECO 3 on, a new frame length lands with ``config_valid`` low, so the tracker loses lock and takes
+       the length at its next load from ``ing_sof``. The origin term then only loads the value in force. This
+       follows from reading the RTL and was not proved, and no own check targets it.

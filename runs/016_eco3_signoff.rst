@@ -169,6 +169,17 @@ eco3-handoff-check`` passed. The figures are given in the following table.
 .. image:: img/016_eco3_units.png
    :alt: Placement by unit with the spare clusters, and the routed layout of ECO 3
 
+Mutants
+=======
+
+ECO 3's sign-off run caught 26 of 30 mutants (15 of 20 in control). Six survivors are those of the
+release's table (RFA Specification, section 16). Three are new, and no bench test was added for them. The
+pulse start of the line controller held at 1, and the inverted busy term in the core's map transfer, each
+fail the project's own checks on a mutated copy of ECO 3's RTL, which ``make controller-sim-mutant`` and
+``make map-order-sim-mutant`` now run (the second failed 38 of 15,989 runs, with the line held and rows
+read with another map). The origin term of the tracker's frame-length load held at 0 is taken as equivalent
+from reading the RTL, without a proof.
+
 Not run
 =======
 

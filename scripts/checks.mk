@@ -64,6 +64,39 @@ controller-sim-resets-low: controller-sim-eco3-src
 	  echo "FAIL: the controller simulation failed other checks too with the resets held low"; exit 1; fi; \
 	echo "PASS: the controller simulation fails with the resets held low"
 
+# Two mutants that ECO 3's bench lets through, each on ECO 3's RTL in a copy
+# of its own, where the controller or frame-map order simulation must fail:
+# the pulse start of both controllers held high, and the core transfer of a
+# frame map gated by the inverted busy of the line's transfer.
+MUTANT_CONTROLLER_SRC := build/controllersim/mutant_src
+MUTANT_MAP_ORDER_SRC  := build/map_order/mutant
+
+.PHONY: controller-sim-mutant map-order-sim-mutant
+
+controller-sim-mutant:
+	$(MAKE) --no-print-directory controller-sim-eco3-src ECO3_SIM_SRC=$(MUTANT_CONTROLLER_SRC)
+	patch -d $(MUTANT_CONTROLLER_SRC) -p1 --no-backup-if-mismatch < tests/cases/mutant_pulse_start_stuck.patch
+	@output=$$(FLOW_HOME=$(FLOW_HOME) CONTROLLER_SIM_DESIGN=$(MUTANT_CONTROLLER_SRC)/design.json \
+	  CONTROLLER_SIM_CHAINS=$(ECO3_SIM_CHAINS) CONTROLLER_SIM_TARGETS=rtl \
+	  CONTROLLER_SIM_WORK=build/controllersim/mutant scripts/controller_sim.sh 2>&1); status=$$?; \
+	echo "$$output" | grep -E "^CONTROLLER (FAIL|SIM)" | head -4; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the controller simulation passed with the pulse start held high"; exit 1; fi; \
+	if ! echo "$$output" | grep -q "^CONTROLLER FAIL at"; then \
+	  echo "FAIL: the controller simulation stopped without a check failing"; exit 1; fi; \
+	echo "PASS: the controller simulation fails with the pulse start held high"
+
+map-order-sim-mutant:
+	@$(MAKE) --no-print-directory map-order-sim MAP_ORDER_SRC=$(MUTANT_MAP_ORDER_SRC) MAP_ORDER_TOOLS=verilator \
+	  MAP_ORDER_PATCHES="$(ECO3_RTL_PATCHES) tests/cases/mutant_core_send_busy_inverted.patch" \
+	  > $(MUTANT_MAP_ORDER_SRC).log 2>&1; \
+	status=$$?; \
+	results=$(MUTANT_MAP_ORDER_SRC)/verilator/results.txt; \
+	grep -E "$(MAP_ORDER_SUMMARY)" $(MUTANT_MAP_ORDER_SRC).log; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the map order simulation passed with the busy term inverted"; exit 1; fi; \
+	if ! grep -qE "^RUN [0-9]+ FAIL " $$results; then \
+	  echo "FAIL: the map order simulation failed no run with the busy term inverted"; exit 1; fi; \
+	echo "PASS: the map order simulation fails with the busy term inverted"
+
 reset-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_sim.sh
 

@@ -8,51 +8,48 @@ PCS. It is one flat hardened block in ASAP7 with eight `fakeregfile_128x64` SRAM
 each fast domain, four root clock gates and a register port on `clk_cfg`. It is timed in three modes:
 `func`, `shift` and `capture`.
 
-![Placement by unit with the spare clusters in black, and the routed layout, ECO 3, run 015](runs/img/015_eco3_units.png)
+![Placement by unit with the spare clusters in black, and the routed layout, ECO 3, run 016](runs/img/016_eco3_units.png)
 
-Release 1.4 is release 1.3 with ECO 3 and is **not signed off**. ECO 3 mends six faults of release 1.3
-(RFA Design Review, ECO 3): an asserted reset now opens the root and pulse gates at once, so the port
-registers are low from the first edge of a reset; a cfg reset keeps the frame map of the fast domains until
-the defaults land; the fast side of the status links takes no fast reset; a frame-map change goes to the line
-first, which holds its rows until the core has landed the map and flushed the buffers (E7 mended); the test
-sequence holds the reset ports high; and the capture mode times the fall of `scan_en` to every `SE` pin. Run
-015 rebuilt releases 1.1 to 1.3 from a clean clone with the same database digests and built ECO 3 on release
-1.3's database. `signoff run signoff/rfa_eco3.toml` gave SIGNOFF FAIL with 27 checks passing and one item of
-`constrained` failing (a dropped hold check on `scan_in[31]` without a bound); the capture SDC now bounds it,
-and `constrained`, `slack`, `exceptions` and `sdc` pass on the same database, but no whole run with it was
-made (`runs/015_eco3.rst`). Five of the project's scripts failed on ECO 3's
-database and stand in `tb/pending`. Release 1.3 (`runs/release_1.3.rst`) stays the last signed-off release.
-The RTL and testbench stay as released (`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches
-in `eco/`.
+Release 1.4 is release 1.3 with ECO 3 and is signed off (`runs/release_1.4.rst`). ECO 3 mends six faults
+of release 1.3 (RFA Design Review, ECO 3): an asserted reset now opens the root and pulse gates at once, so
+the port registers are low from the first edge of a reset; a cfg reset keeps the frame map of the fast
+domains until the defaults land; the fast side of the status links takes no fast reset; a frame-map change
+goes to the line first, which holds its rows until the core has landed the map and flushed the buffers (E7
+mended); the test sequence holds the reset ports high; and the capture mode times the fall of `scan_en` to
+every `SE` pin. Its two new registers are scan flops on the cfg chain. Run 016 rebuilt releases 1.1 to 1.3
+with the same database digests and built ECO 3 on release 1.3's database: `signoff run
+signoff/rfa_eco3.toml` gave SIGNOFF PASS (29 passed), the release bars (`--release`) SIGNOFF PASS (30
+passed), and every project script passed on its database (`runs/016_eco3_signoff.rst`). The RTL and
+testbench stay as released (`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches in `eco/`.
 
 ## Targets and results
 
 Each figure names the run or check that produced it; runs are recorded in `runs/`. The figures come from
-run 015: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on its final database (variant
+run 016: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on its final database (variant
 `eco3`), its bench on the patched copy, and the project's scripts on that database.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 55,449 standard cells synthesized (patched copy); 63,057 placed with spares, tie cells and ECO 3's hold buffers | run 015, sign-off `size`, `placement` | met |
-| Sustained 400GbE client throughput | at least 425 Gb/s | 442.4 Gb/s | run 015, sign-off `goals`, workload run | met |
-| Latency, ingress capture to egress | at most 24 core cycles | 18.29 (400GbE, workload run); 23.83 worst over every run | run 015, sign-off `goals`; RFA Specification, section 12.3 | met over the operating range; outside it the specification gives the latency as a formula |
-| Setup, all modes, SS 0.63 V 100 C with OCV | slack at least 0 | +7.7 ps (func and capture), +526.2 ps (shift); the fall of `scan_en` timed in capture and met | run 015, sign-off `slack` | met |
-| Hold at SS and FF, every mode | slack at least 0 | +32.6 ps SS, +10.0 ps FF (output hold included) | run 015, sign-off `slack` | met |
-| clk_line insertion and skew | at most 350 ps and 80 ps | 263.4 / 35.2 ps slow, 173.2 / 27.3 ps fast (extracted) | run 015, `make clock-report` | met |
-| clk_core insertion and skew | at most 350 ps and 80 ps | 289.2 / 55.7 ps slow, 191.2 / 38.1 ps fast (extracted) | run 015, `make clock-report` | met |
-| Standard-cell power, line down against full load | at most 15% | not measured on ECO 3: the script's workload fails on the netlist (`tb/pending`); 5.87% on release 1.3 | run 015, `make idle-power`; run 014 | open |
-| SLVT share of cells | at most 25% | 7.12% | run 015, `make slvt-share` | met |
-| Static IR drop per rail | at most 2.5% | 1.33% VDD, with 2.5 mW per SRAM (estimate: typical-only SRAM view) | run 015, sign-off `ir` | met |
-| Starting utilization, outline | 48%, 1.6:1, die 22,000 to 22,120 um2 | 48.08%, 179.712 x 112.320 um core, 22,119.6 um2 die; 56.26% final | run 015, `make utilization`, sign-off `goals` | met |
-| Scan chains | one domain each, at most 450 flops | 31 chains of at most 360 flops plus chain 31, as released; shift simulation passes on ECO 3's database; ECO 3's two new registers are on no chain | run 015, `make scan-sim`, `make check-floorplan` (fails on them) | open |
-| Controller pulses, glitch-free switching | one launch and one capture pulse | exactly 2 or 0 pulses in 24 captures with the reset ports held high, RTL of ECO 3; not run on ECO 3's netlist (`tb/pending`) | ECO 3 commit, `make controller-sim-eco3` on the RTL | met on the RTL |
-| No unknown control output after each reset | none | none, RTL and ECO 3's netlist | run 015, `make reset-sim`, `make reset-sim-netlist` | met |
-| Coverage, lines and branches | 90% | passes (patched copy) | run 015, sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% overall, 75.0% in control (patched copy) | run 015, sign-off `mutants` | met |
-| ECO 3 size | the goals of `signoff/rfa_eco3.toml`: at most 900 cells added, 782 removed, none resized or moved, 3500 nets rerouted | 860 added (776 of the cones, 84 hold buffers), 732 removed, none resized or moved, 2107 nets rerouted; ports, pins, outline and clock tree unchanged but for two new sinks | run 015, sign-off `frozen`, `goals` | met |
-| Spare cells | every register within 20 um of a complete cluster, about 1% of the cell area | fails on ECO 3's database (a register 45.6 um from a complete cluster, not traced); 19.74 um on release 1.3 | run 015, `make spare-map` | open |
-| Routing, DRC, LVS, clocks, gatesim, equivalence, crossings | SIGNOFF PASS | all pass | run 015 | met |
-| Electrical: slew, capacitance, fanout, port buffers | SIGNOFF PASS | pass | run 015, sign-off `electrical` | met |
+| Cells | about 50,000 (ceiling 100,000) | 55,449 standard cells synthesized (patched copy); 63,056 placed with spares, tie cells and ECO 3's hold buffers | run 016, sign-off `size`, `placement` | met |
+| Sustained 400GbE client throughput | at least 425 Gb/s | 442.4 Gb/s | run 016, sign-off `goals`, workload run | met |
+| Latency, ingress capture to egress | at most 24 core cycles | 18.29 (400GbE, workload run); 23.83 worst over every run | run 016, sign-off `goals`; RFA Specification, section 12.3 | met over the operating range; outside it the specification gives the latency as a formula |
+| Setup, all modes, SS 0.63 V 100 C with OCV | slack at least 0 | +7.0 ps (func and capture), +522.5 ps (shift); the fall of `scan_en` timed in capture and met | run 016, sign-off `slack` | met |
+| Hold at SS and FF, every mode | slack at least 0 | +32.1 ps SS, +8.0 ps FF (output hold included) | run 016, sign-off `slack` | met |
+| clk_line insertion and skew | at most 350 ps and 80 ps | 264.7 / 37.3 ps slow, 174.4 / 28.1 ps fast (extracted) | run 016, `make clock-report` | met |
+| clk_core insertion and skew | at most 350 ps and 80 ps | 289.4 / 55.9 ps slow, 191.3 / 38.2 ps fast (extracted) | run 016, `make clock-report` | met |
+| Standard-cell power, line down against full load | at most 15% | 5.87% (5.88% for the mid-frame drops) | run 016, `make idle-power-eco3` | met |
+| SLVT share of cells | at most 25% | 7.12% | run 016, `make slvt-share` | met |
+| Static IR drop per rail | at most 2.5% | 1.33% VDD, 1.33% VSS, with 2.5 mW per SRAM (estimate: typical-only SRAM view) | run 016, sign-off `ir` | met |
+| Starting utilization, outline | 48%, 1.6:1, die 22,000 to 22,120 um2 | 48.08%, 179.712 x 112.320 um core, 22,119.6 um2 die; 56.26% final | run 016, `make utilization`, sign-off `goals` | met |
+| Scan chains | one domain each, at most 450 flops | 31 chains of at most 360 flops plus chain 31; ECO 3's two new registers on chain 30 (163 flops); shift simulation passes through every chain | run 016, `make scan-sim`, `make check-floorplan` | met |
+| Controller pulses, glitch-free switching | one launch and one capture pulse | exactly 2 or 0 pulses in 24 captures with the reset ports held high, on ECO 3's RTL and netlist | run 016, `make controller-sim-eco3` | met |
+| No unknown control output after each reset | none | none, RTL and ECO 3's netlist | run 016, `make reset-sim`, `make reset-sim-netlist` | met |
+| Coverage, lines and branches | 90% | passes (patched copy) | run 016, sign-off `coverage` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% overall, 75.0% in control (patched copy) | run 016, sign-off `mutants` | met |
+| ECO 3 size | the goals of `signoff/rfa_eco3.toml`: at most 900 cells added, 782 removed, none resized or moved, 3500 nets rerouted | 859 added (776 of the cones, 83 hold buffers), 732 removed, none resized or moved, 2118 nets rerouted; ports, pins, outline and clock tree unchanged but for two new sinks | run 016, sign-off `frozen`, `goals` | met |
+| Spare cells | every register within 20 um of a complete cluster, about 1% of the cell area | 56 complete clusters, worst register 19.74 um | run 016, `make spare-map` | met |
+| Routing, DRC, LVS, clocks, gatesim, equivalence, crossings | SIGNOFF PASS | all pass | run 016 | met |
+| Electrical: slew, capacitance, fanout, port buffers | SIGNOFF PASS | pass | run 016, sign-off `electrical` | met |
 
 ## Using the repository
 
@@ -71,8 +68,8 @@ folder.
 | `make eco2-bench`, `make eco2-bench-release12` | the testbench on the copy with ECO 1's and ECO 2's patches; ECO 2's testbench on release 1.2's RTL, which must fail the FRAME_ROWS checks |
 | `make eco2`, `make eco2-report` | ECO 2 on ECO 1's final database, by the same cone scripts, with the spare cells of `flow/spares.tcl` placed after the fix's cells, in variant `eco2` (after `make eco2-synth eco2-cones`); its timing in every mode |
 | `make eco3-bench`, `make eco3-bench-release13` | the testbench on the copy with the patches of ECO 1, 2 and 3; ECO 3's testbench on release 1.3's RTL, which must fail the reset, cfg-reset and frame-map checks |
-| `make eco3`, `make eco3-report` | ECO 3 on ECO 2's final database by the same cone scripts, with new registers, clock-gate enable targets and hold repair on the new cones alone, in variant `eco3` (after `make eco3-synth eco3-cones`); its timing in every mode |
-| `make status-link-sim`, `make map-order-sim`, `make controller-sim-eco3` | ECO 3's own checks: the status snapshot crossing under a fast reset, the frame-map order over resets and random mixes, and the controller sequence with the resets held high; each with its `-release13`, `-toggle` or `-resets-low` target, which must fail |
+| `make eco3`, `make eco3-report` | ECO 3 on ECO 2's final database by the same cone scripts, with new registers (built as scan flops on the chain of a neighbour), clock-gate enable targets and hold repair on the new cones alone, in variant `eco3` (after `make eco3-synth eco3-cones`); its timing in every mode |
+| `make status-link-sim`, `make map-order-sim`, `make controller-sim-eco3` | ECO 3's own checks: the status snapshot crossing under a fast reset, the frame-map order over resets and random mixes, and the controller sequence with the resets held high; each with its `-release13`, `-toggle` or `-resets-low` target, which must fail; `make controller-sim-mutant` and `make map-order-sim-mutant` run two mutants that the bench lets through, where the checks must fail |
 | `make spare-map`, `make spare-map-case` | the spare map and reach check of a database (`doc/spare_map.rst` with `SPARE_DOC`), and the same check on a copy with clusters removed, which must fail |
 | `make metal-trial`, `make metal-trial-signoff` | a metal-only change rehearsed in the scratch variant `eco2_metal_trial`: two spare inverters on a register input, only the changed nets routed, and a sign-off of frozen, equiv, routing and timing |
 | `make latency-bound`, `make latency-bound-check` | the latency bound over every frame map (`doc/latency_bound.rst`); its check against the committed table and the bench's measured points |
@@ -83,7 +80,7 @@ folder.
 | `make sizing` | synthesis at ALIGN_OFFSETS 16, 32 and 64 |
 | `make check-floorplan`, `make clock-report` | the floorplan and scan check, and the insertion and skew report |
 | `make scan-sim`, `make controller-sim`, `make reset-sim` | scan shift through every chain, controller pulses, four-state resets |
-| `make idle-power`, `make slvt-share`, `make utilization` | line-down power against full load, SLVT share, utilization by stage |
+| `make idle-power`, `make slvt-share`, `make utilization` | line-down power against full load, SLVT share, utilization by stage (`make idle-power-eco3` runs ECO 3's bench on ECO 3's netlist) |
 | `make layout-image`, `make layout-units` | pictures of a stage's layout and of the placement by unit |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
@@ -134,7 +131,10 @@ new registers, clock-gate enable targets and hold repair on the new cones alone,
 fails on release 1.3: ECO 3's bench, the status snapshot crossing simulation, the frame-map order
 simulation and the controller sequence with the resets held high.
 
-Open: ECO 3 is not signed off (one whole run after the SDC bound is still to be made), and five of the
-project's scripts fail on its database (`tb/pending`, `runs/015_eco3.rst`). Outside the operating range
-(more than 10 pad words, or fewer than 2 OTUC columns) the latency exceeds 24 cycles, as the RFA
-Specification, section 12.3, states with its formula. Setup at SS closes with 7.7 ps. CI (`make ci`) runs on every landing.
+ECO 3 (release 1.4) mended the six faults of release 1.3 listed above; run 016 signed it off with every
+project script passing.
+
+Open: outside the operating range (more than 10 pad words, or fewer than 2 OTUC columns) the latency
+exceeds 24 cycles, as the RFA Specification, section 12.3, states with its formula. Setup at SS closes with
+7.0 ps. Three mutants of ECO 3's sign-off run survive the bench and are listed with their reasons in the RFA
+Specification, section 16. CI (`make ci`) runs on every landing.
