@@ -213,6 +213,7 @@ eco3-signoff-scripts:
 
 eco3-handoff-check:
 	$(MAKE) signoff-handoff-check $(ECO3_SIGNED)
+	$(MAKE) scan-en-slack HANDOFF_DIR=$(CURDIR)/build/handoff_eco3
 
 signoff-scripts:
 	status=0; \

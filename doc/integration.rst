@@ -112,7 +112,9 @@ the controller muxes are held on their PLL inputs at their select pins, so that 
 The sign-off of releases 1.1 to 1.3 held ``scan_en`` at 0 in capture and did not time it. On the clock-tree
 database of the base flow, with parasitics estimated from the placement, the worst slack of these paths at
 SS was 2.17 ns in the line domain, 2.02 ns in the core domain, 5.00 ns in the cfg domain and 0.42 ns at the
-synchronizers. ECO 3's sign-off runs (runs 015 and 016) timed every such path in capture, and all met.
+synchronizers. ECO 3's sign-off runs (runs 015 and 016) timed every such path in capture, and all met. On release 1.4's
+hand-off views at SS (``make scan-en-slack``, run 016) the worst slack is 2.07 ns in the line domain, 1.96 ns
+in the core domain, 5.04 ns in the cfg domain, and 0.64 ns and 0.45 ns at the line and core synchronizers.
 
 5 Hand-off views
 ================

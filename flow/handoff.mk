@@ -124,3 +124,13 @@ handoff-sdc-check:
 	cat $(HANDOFF_CHECK); \
 	if [ $$status -ne 0 ]; then echo "FAIL: hand-off SDC check (slack in ps)"; else echo "PASS: hand-off SDC check (slack in ps)"; fi; \
 	exit $$status
+
+# Worst slack of the scan_en fall into each domain in capture at SS, from
+# the hand-off views
+.PHONY: scan-en-slack
+
+scan-en-slack:
+	@kit=WC; $(HANDOFF_LIBRARIES); \
+	CHECK_LIBRARIES="$$libraries" HANDOFF_DIR=$(HANDOFF_DIR) \
+	  sta -no_init -no_splash -exit $(CURDIR)/scripts/scan_en_slack.tcl 2>&1 | tee $(HANDOFF_DIR)/scan_en_slack.log; \
+	grep -q "^scan_en_slack: PASS" $(HANDOFF_DIR)/scan_en_slack.log

@@ -130,6 +130,20 @@ The worst slacks (ps) against run 015 are given in the following table.
      - +10.0
      - +8.0
 
+``make scan-en-slack`` (added in this run) read the capture SDC of the slow corner with the hand-off views
+in plain OpenSTA and gave the worst slack of the ``scan_en`` fall:
+
+.. code-block:: text
+
+   FIGURE scan_en_slack_clk_line_ps 2067.8  at u_ingress.select_data[195]$_DFF_P_/SE
+   FIGURE scan_en_slack_clk_core_ps 1959.0  at u_aligner.gen_word_slice[0].candidates[277]$_DFFE_PP_/SE
+   FIGURE scan_en_slack_tck_scan_ps 5038.2  at u_regs.u_core_config.config_copy[9]$_DFFE_PP_/SE
+   FIGURE scan_en_slack_line_sync_stage1_ps 642.9  at u_clocking.u_controller_line.u_scan_en_sync.stage1$_DFF_P_/D
+   FIGURE scan_en_slack_core_sync_stage1_ps 451.4  at u_clocking.u_controller_core.u_scan_en_sync.stage1$_DFF_P_/D
+   scan_en_slack: PASS
+
+The script was seen to fail on a folder without views.
+
 The worst setup path is still ``egr_ready`` to ``u_demapper.egr_data[137]``, and the worst hold path at FF
 is ``u_ingress.g_capture[1].lane_word[21]`` to ``u_ingress.count_data[85]`` in the line domain, which the
 ECO did not touch. Its 2 ps loss against run 015 was not traced. The slack of the two new shift paths into

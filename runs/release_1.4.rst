@@ -106,7 +106,10 @@ sign-off run:
    capture  FF       185.2     185.2    0.0        8.0       8.0    0.0
    PASS: hand-off SDC check (slack in ps)
 
-What changed for the integrator and the DFT owner is given in the RFA Integration Notes, section 10.
+``make scan-en-slack`` on the same views gave the worst slack of the ``scan_en`` fall in capture at SS:
+2067.8 ps (line), 1959.0 ps (core), 5038.2 ps (cfg), and 642.9 ps and 451.4 ps at the line and core
+synchronizers. What changed for the integrator and the DFT owner is given in the RFA Integration Notes,
+section 10.
 
 Open
 ====

@@ -33,7 +33,7 @@ run 016: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on i
 | Cells | about 50,000 (ceiling 100,000) | 55,449 standard cells synthesized (patched copy); 63,056 placed with spares, tie cells and ECO 3's hold buffers | run 016, sign-off `size`, `placement` | met |
 | Sustained 400GbE client throughput | at least 425 Gb/s | 442.4 Gb/s | run 016, sign-off `goals`, workload run | met |
 | Latency, ingress capture to egress | at most 24 core cycles | 18.29 (400GbE, workload run); 23.83 worst over every run | run 016, sign-off `goals`; RFA Specification, section 12.3 | met over the operating range; outside it the specification gives the latency as a formula |
-| Setup, all modes, SS 0.63 V 100 C with OCV | slack at least 0 | +7.0 ps (func and capture), +522.5 ps (shift); the fall of `scan_en` timed in capture and met | run 016, sign-off `slack` | met |
+| Setup, all modes, SS 0.63 V 100 C with OCV | slack at least 0 | +7.0 ps (func and capture), +522.5 ps (shift); the fall of `scan_en` in capture, to every `SE` pin and root gate, +2067.8 ps (line), +1959.0 ps (core), +5038.2 ps (cfg), and to the controllers' synchronizers +642.9 / +451.4 ps | run 016, sign-off `slack`, `make scan-en-slack` | met |
 | Hold at SS and FF, every mode | slack at least 0 | +32.1 ps SS, +8.0 ps FF (output hold included) | run 016, sign-off `slack` | met |
 | clk_line insertion and skew | at most 350 ps and 80 ps | 264.7 / 37.3 ps slow, 174.4 / 28.1 ps fast (extracted) | run 016, `make clock-report` | met |
 | clk_core insertion and skew | at most 350 ps and 80 ps | 289.4 / 55.9 ps slow, 191.3 / 38.2 ps fast (extracted) | run 016, `make clock-report` | met |
@@ -76,7 +76,7 @@ folder.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages (variant `base`, `FLOW_THREADS` 4); `finish` writes the GDS |
 | `make eco`, `make eco-report` | the ECO rounds (func, shift, capture) on the routed database in variant `base_eco`; when they change a cell, the block goes through the flow's global-route step (with its repair) and detailed route again; the timing of every mode on its final database |
 | `make signoff` | from a clean checkout to GDS through the ECO rounds at 8 threads (release 1.1) and its sign-off run, then ECO 1 on that database and its sign-off run, ECO 2 on ECO 1's database and its sign-off run, ECO 3 on ECO 2's database, its sign-off run, its timing report, every script below on its final database, the metal-only trial on ECO 2's database and the digests of the databases (hours, not in CI); `make signoff-ecos` runs the part after the release's build |
-| `make handoff`, `make handoff-sdc-check` | GDS, LEF, netlists, SPEF, Liberty at the slow and fast corners and a stand-alone SDC per mode and corner in `build/handoff`; the SDCs timed in plain OpenSTA against the sign-off run |
+| `make handoff`, `make handoff-sdc-check`, `make scan-en-slack` | GDS, LEF, netlists, SPEF, Liberty at the slow and fast corners and a stand-alone SDC per mode and corner in `build/handoff`; the SDCs timed in plain OpenSTA against the sign-off run; the worst slack of the `scan_en` fall in capture at SS, from those views |
 | `make sizing` | synthesis at ALIGN_OFFSETS 16, 32 and 64 |
 | `make check-floorplan`, `make clock-report` | the floorplan and scan check, and the insertion and skew report |
 | `make scan-sim`, `make controller-sim`, `make reset-sim` | scan shift through every chain, controller pulses, four-state resets |
