@@ -789,8 +789,8 @@ fall of ``scan_en`` (RFA Design Review, ECO 3). What changes for the chip is giv
        Words in the pipeline at a cfg reset are completed with the frame map in force.
    * - Frame-map changes
      - need no condition on the host. A change reaches the line first, which drops words until the core
-       has the map and the buffers are flushed (RFA Specification, section 6). The line's pending bit of
-       CONFIG_STATUS stays set until the line is released, and both bits clear means the change is complete.
+       has the map and the buffers are flushed (RFA Specification, section 6). Both bits of CONFIG_STATUS
+       clear means the change is complete.
    * - Test
      - the reset ports are held high through shift and capture (section 6.5), and the capture SDC times the
        fall of ``scan_en`` (section 4.1). Patterns must be generated again.

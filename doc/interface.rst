@@ -425,8 +425,9 @@ CONFIG_STATUS (0x007) shows the configuration transfers and the reset state of t
 the following table. A write sets the pending bit of each domain to which the register map (section 5.1)
 sends the register. A COUNTER_CLEAR write sets the bit of each domain whose clear bit is written 1. A
 write that changes the frame map (CONTROL, FRAME_ROWS, PAD_WORDS or OTUC_COLUMNS) sets both bits, since the
-map goes to the line before the core, and the line's bit stays set until the word that releases the line
-after the core's transfer has landed (RFA Specification, section 6).
+map goes to the line before the core (RFA Specification, section 6). The line's bit clears when the line has
+landed the map, held, and is set again from the start of the core's transfer until the word that releases
+the line has landed, so only both bits clear show that the change is complete.
 
 .. list-table::
    :header-rows: 1

@@ -358,10 +358,10 @@ While in frame, the FAW is checked at X in the aligned row 0 of each frame. Four
 out of frame, count in OOF_EVENTS, stop the output and start a new search, which takes rows 0 and 1 of the
 next frame. A search can therefore start from the frame after the one whose check was the fourth miss. The
 check follows the rotate by one stage, so aligned rows 0 and 1 of that frame have left the aligner when out of
-frame is declared. Up to two client words of that frame can still leave (the last partial gearbox word of the
-frame before and aligned row 0), and the partial gearbox word that they leave behind is discarded, and
-counted in DISCARDED_WORDS, at the next ``gb_sync``. A restart (section 10)
-also returns the aligner to search but is not counted as an out-of-frame event.
+frame is declared. Up to two client words of that frame can still leave (made of the last partial gearbox
+word of the frame before, aligned row 0 and the first words of aligned row 1), and the partial gearbox word
+that they leave behind is discarded, and counted in DISCARDED_WORDS, at the next ``gb_sync``. A restart
+(section 10) also returns the aligner to search but is not counted as an out-of-frame event.
 
 5.4 Gap rows
 ------------
@@ -574,8 +574,8 @@ in the following table.
      - words dropped until the flush and the configuration transfer complete, then written from the next
        ``ing_sof``
      - words dropped until the flush completes, then written from the next ``ing_sof``
-     - words dropped until the defaults have landed at the core and the flush completes, then written from
-       the next ``ing_sof``
+     - words dropped until the defaults have landed at the core, the flush completes and cfg has released
+       the line (section 6), then written from the next ``ing_sof``
    * - ``egr_*``
      - the presented word is withdrawn by the restart, and ``egr_valid`` stays low until new frames are
        aligned

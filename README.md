@@ -129,10 +129,8 @@ sign-off's frozen check with the base layers and the logic kept, equivalence, ro
 ECO 3 (release 1.4) mended the six faults of release 1.3 listed above by the same cone scripts, now with
 new registers, clock-gate enable targets and hold repair on the new cones alone, each with a test that
 fails on release 1.3: ECO 3's bench, the status snapshot crossing simulation, the frame-map order
-simulation and the controller sequence with the resets held high.
-
-ECO 3 (release 1.4) mended the six faults of release 1.3 listed above; run 016 signed it off with every
-project script passing.
+simulation and the controller sequence with the resets held high. Run 016 signed it off with every project
+script passing.
 
 Open: outside the operating range (more than 10 pad words, or fewer than 2 OTUC columns) the latency
 exceeds 24 cycles, as the RFA Specification, section 12.3, states with its formula. Setup at SS closes with
