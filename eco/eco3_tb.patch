@@ -730,7 +730,55 @@
      expect_register("CORE_STATUS", ADDR_CORE_STATUS, 32'h01ff_0001, {7'h0, 9'd333, 15'h0, 1'b1});
      expect_register("OOF_EVENTS", ADDR_OOF_EVENTS, 32'hffff, 0);
      expect_register("CLIENT_WORDS", ADDR_CLIENT_WORDS, 32'hffff_ffff, scoreboard.total_words);
-@@ -1934,6 +2228,7 @@
+@@ -1921,6 +2215,40 @@
+     end
+   endtask
+ 
++  // scan_en rises and falls without a shift, and tck_scan then stays low
++  // while the window is held open.
++  task automatic capture_window(real open_ns);
++    scan_en = 1'b1;
++    #20.0;
++    scan_en = 1'b0;
++    #(open_ns);
++  endtask
++
++  // A LINE_GATE_HOLD write on tck_scan goes to the line alone. Its request
++  // crosses two synchronizer stages on line edges and lands on the next
++  // edge, so with one launch and one capture pulse per capture it lands in
++  // the second capture. Between captures tck_scan lets cfg see the
++  // acknowledge.
++  task automatic captures_to_land_line(logic [7:0] hold, real open_ns, output int captures);
++    logic [31:0] status;
++
++    scan_cfg_access(1'b1, ADDR_LINE_GATE_HOLD, {24'h0, hold}, status);
++    repeat (30) tck_pulse();
++    scan_cfg_access(1'b0, ADDR_CONFIG_STATUS, 32'h0, status);
++    expect_value("CONFIG_STATUS line bit in test mode before a capture", status[0], 1);
++
++    captures = 0;
++    while (status[0] && captures < 6) begin
++      capture_window(open_ns);
++      captures++;
++      repeat (8) tck_pulse();
++      scan_cfg_access(1'b0, ADDR_CONFIG_STATUS, 32'h0, status);
++    end
++  endtask
++
++  // capture windows of the line captures
++  localparam real LINE_WINDOWS_NS [2] = '{30.0, 600.0};
++
+   task automatic run_scan();
+     logic [63:0]   pattern;
+     logic          bit_a;
+@@ -1928,12 +2256,14 @@
+     int            updates;
+     logic [31:0]   status;
+     frame_config_t value;
++    int            captures;
+ 
+     // Bits B = 1 and A = 0 go in with a whole load before power-up, with the
+     // resets held. A shift after the traffic would move the datapath flops
      // of a stitched netlist and leave the egress in a state that the bench
      // cannot know, so the capture below follows the traffic without a shift.
      begin_group();
@@ -738,7 +786,76 @@
      set_test_mode(1'b1);
      #20.0;
      load_chains(1'b1, 1'b0);
-@@ -2059,6 +2354,7 @@
+@@ -1961,6 +2291,20 @@
+     set_test_mode(1'b1);
+     #20.0;
+ 
++    // With A = 0 from the load the line takes no pulse, so a write to the
++    // line alone stays pending through a capture held open with clk_line
++    // running. The core takes its two pulses here with egr_ready low.
++    begin_group();
++    scan_cfg_access(1'b1, ADDR_LINE_GATE_HOLD, 32'd12, status);
++    repeat (30) tck_pulse();
++    scan_cfg_access(1'b0, ADDR_CONFIG_STATUS, 32'h0, status);
++    expect_value("CONFIG_STATUS line bit in test mode before a capture", status[0], 1);
++    capture_window(200.0);
++    repeat (8) tck_pulse();
++    scan_cfg_access(1'b0, ADDR_CONFIG_STATUS, 32'h0, status);
++    expect_value("CONFIG_STATUS line bit after a capture with the line at-speed bit clear", status[0], 1);
++    end_group("no line pulse in a capture with bit A clear");
++
+     // With B = 1 from the load, scan_en rises and falls without a shift, and
+     // each capture pulse moves the held words one place at the egress.
+     begin_group();
+@@ -2027,6 +2371,17 @@
+     scan_in[31] = 1'b0;
+     end_group("controller chain holds with scan_en low");
+ 
++    // A = 1 and B = 0 for the line captures after the functional reset
++    begin_group();
++    scan_en = 1'b1;
++    scan_shift(1'b0);
++    scan_shift(1'b1);
++    if (scan_out[31] !== 1'b0)
++      fail("bit B is not 0 after shifting in B = 0 and A = 1");
++    scan_en = 1'b0;
++    scan_in[31] = 1'b0;
++    end_group("controller chain set to A = 1, B = 0");
++
+     // back to functional mode
+     begin_group();
+     #20.0;
+@@ -2049,6 +2404,29 @@
+     acquire("acquisition after scan");
+     wait_line_frames(4);
+     end_group("functional mode after scan");
++
++    // Only the line takes pulses now. Each write starts from a settled
++    // transfer, so test mode is left in between, and it must land in the
++    // second capture whether the window stays open for 30 ns or for 600 ns.
++    begin_group();
++    drain("before the line captures", 200.0);
++    foreach (LINE_WINDOWS_NS[i]) begin
++      checks_on = 1'b0;
++      set_test_mode(1'b1);
++      #20.0;
++      captures_to_land_line(8'd20 + 8'(i), LINE_WINDOWS_NS[i], captures);
++      expect_value($sformatf("captures to land a line transfer with the window open %0.0f ns", LINE_WINDOWS_NS[i]),
++                   captures, 2);
++      set_test_mode(1'b0);
++      #50.0;
++      checks_on = 1'b1;
++      wait_config_landed();
++    end
++    expect_register("LINE_GATE_HOLD after the line captures", ADDR_LINE_GATE_HOLD, 32'hff, 21);
++    line_start(line_frame + 2);
++    wait_line_frames(4);
++    drain("after the line captures", 200.0);
++    end_group("one launch and one capture pulse of clk_line per capture");
+   endtask
+ 
+   // ==========================================================================
+@@ -2059,6 +2437,7 @@
      source = new();
      model = new();
      scoreboard = new(model);
