@@ -711,7 +711,16 @@
      model.restart_aligner();
      if (line_frame != frame)
        fail("FRAME_ROWS transfer did not land inside the 1040-row frame");
-@@ -1718,8 +2013,7 @@
+@@ -1617,6 +1912,8 @@
+     logic [31:0]   read_value;
+     int            segments_before;
+     longint        words_at_clear;
++    real           map_start;
++    int            tries;
+ 
+     value = default_config();
+     ready_mode = READY_HIGH;
+@@ -1718,8 +2015,7 @@
        source_next = value;
        source_pending = 1'b1;
        scoreboard.mode = effective_mode(value);
@@ -721,7 +730,7 @@
        wait_resumed(segments_before, 3000.0, $sformatf("client mode %0d under traffic", modes[i]));
        scoreboard.window = 1'b0;
        withdraw_allowed = 1'b0;
-@@ -1734,7 +2028,7 @@
+@@ -1734,7 +2030,7 @@
      expect_register("SOF_ERRORS", ADDR_SOF_ERRORS, 32'hffff, model.sof_errors);
      expect_register("RELOADS", ADDR_RELOADS, 32'hffff, 0);
      expect_register("DROPPED_ROWS", ADDR_DROPPED_ROWS, 32'hffff, 0);
@@ -730,7 +739,53 @@
      expect_register("CORE_STATUS", ADDR_CORE_STATUS, 32'h01ff_0001, {7'h0, 9'd333, 15'h0, 1'b1});
      expect_register("OOF_EVENTS", ADDR_OOF_EVENTS, 32'hffff, 0);
      expect_register("CLIENT_WORDS", ADDR_CLIENT_WORDS, 32'hffff_ffff, scoreboard.total_words);
-@@ -1921,6 +2215,40 @@
+@@ -1785,6 +2081,45 @@
+       expect_register("ROWS_WRITTEN", ADDR_ROWS_WRITTEN, 32'hffff_ffff, model.rows_written);
+     end
+     end_group("configuration writes keep the counters");
++
++    // frame-map write during a core reset
++    // The core stays in reset until the line has landed the new map, held,
++    // and its transfer has ended, so the core's map transfer can only start
++    // after the reset. The change must then complete and the stream resume
++    // with the new map.
++    begin_group();
++    value = make_config(64, 7, 6, MODE_400GE);
++    map_start = $realtime;
++    rst_core_n = 1'b0;
++    #30.0;
++    write_register(ADDR_PAD_WORDS, value.pad_words);
++    tries = 0;
++    do begin
++      read_register(ADDR_CONFIG_STATUS, read_value);
++      tries++;
++    end while (read_value[0] && tries < 20);
++    expect_value("CONFIG_STATUS with the map landed at the line in a core reset", read_value[3:0], 4'b1010);
++    repeat (8) @(posedge clk_cfg);
++    rst_core_n = 1'b1;
++
++    tries = 0;
++    do begin
++      read_register(ADDR_CONFIG_STATUS, read_value);
++      tries++;
++    end while (read_value[3:0] != 0 && tries < 40);
++    if (read_value[3:0] != 0)
++      fail($sformatf("map written in a core reset still pending after the reset, CONFIG_STATUS 0x%0h", read_value));
++
++    model.flush_line();
++    scoreboard.fresh_after_ns = map_start;
++    use_config(value);
++    line_start(line_frame + 2);
++    acquire("acquisition after a map written in a core reset");
++    wait_line_frames(3);
++    drain("after a map written in a core reset", 200.0);
++    expect_register("PAD_WORDS", ADDR_PAD_WORDS, 32'h3f, 7);
++    expect_register("CORE_STATUS", ADDR_CORE_STATUS, 32'h01ff_0001, {7'h0, 9'd333, 15'h0, 1'b1});
++    end_group("frame-map write in a core reset");
+   endtask
+ 
+   // ==========================================================================
+@@ -1921,6 +2256,40 @@
      end
    endtask
  
@@ -771,7 +826,7 @@
    task automatic run_scan();
      logic [63:0]   pattern;
      logic          bit_a;
-@@ -1928,12 +2256,14 @@
+@@ -1928,12 +2297,14 @@
      int            updates;
      logic [31:0]   status;
      frame_config_t value;
@@ -786,7 +841,7 @@
      set_test_mode(1'b1);
      #20.0;
      load_chains(1'b1, 1'b0);
-@@ -1961,6 +2291,20 @@
+@@ -1961,6 +2332,20 @@
      set_test_mode(1'b1);
      #20.0;
  
@@ -807,7 +862,7 @@
      // With B = 1 from the load, scan_en rises and falls without a shift, and
      // each capture pulse moves the held words one place at the egress.
      begin_group();
-@@ -2027,6 +2371,17 @@
+@@ -2027,6 +2412,17 @@
      scan_in[31] = 1'b0;
      end_group("controller chain holds with scan_en low");
  
@@ -825,7 +880,7 @@
      // back to functional mode
      begin_group();
      #20.0;
-@@ -2049,6 +2404,29 @@
+@@ -2049,6 +2445,29 @@
      acquire("acquisition after scan");
      wait_line_frames(4);
      end_group("functional mode after scan");
@@ -855,7 +910,7 @@
    endtask
  
    // ==========================================================================
-@@ -2059,6 +2437,7 @@
+@@ -2059,6 +2478,7 @@
      source = new();
      model = new();
      scoreboard = new(model);
