@@ -19,7 +19,7 @@ ECO3_RESULTS        := $(FLOW_WORK)/results/asap7/rfa/$(ECO3_VARIANT)
 ECO3_LOGS           := $(FLOW_WORK)/logs/asap7/rfa/$(ECO3_VARIANT)
 ECO3_RTL_FILES       = $(addprefix $(CURDIR)/$(ECO3_SRC)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: eco3-src eco3-bench eco3-bench-release13 eco3-synth
+.PHONY: eco3-src eco3-bench eco3-bench-release13 eco3-bench-mutants eco3-synth
 
 # ============================================================================
 # Patched copy
@@ -73,6 +73,30 @@ eco3-bench-release13:
 	    echo "FAIL: the $$run run failed on release 1.3 for another reason"; exit 1; fi; \
 	done; \
 	echo "PASS: ECO 3's bench fails on release 1.3 in the runs $(ECO3_RELEASE13_RUNS)"
+
+# ECO 3's bench with each mutant below added to the patched copy, where it
+# must fail the named run with the given text: the line controller's pulse
+# start held at 1 (in both controllers, since they share the module) and
+# the core map transfer gated by the inverted busy of the line's transfer.
+# The copy is made again without a mutant at the end.
+eco3-bench-mutants:
+	@status=0; \
+	logs=$(SIGNOFF_OUT)/eco3_bench/bench; \
+	expect() { \
+	  $(MAKE) --no-print-directory eco3-bench ECO3_PATCHES="$(ECO3_PATCHES) tests/cases/$$1.patch" \
+	    > build/eco3_bench_$$1.log 2>&1; \
+	  run_status=$$?; \
+	  grep -H "BENCH FAIL" $$logs/run.test=*.log | grep -v "errors in run"; \
+	  if [ $$run_status -eq 0 ]; then echo "FAIL: ECO 3's bench passed with $$1"; return 1; fi; \
+	  if ! grep -q "BENCH FAIL $$3" "$$logs/run.test=$$2.log"; then \
+	    echo "FAIL: the $$2 run did not fail with '$$3' under $$1"; return 1; fi; \
+	  echo "PASS: ECO 3's bench fails with $$1 in the $$2 run"; \
+	}; \
+	expect mutant_pulse_start_stuck scan "CONFIG_STATUS line bit in test mode before a capture is 0" || status=1; \
+	expect mutant_core_send_busy_inverted registers "map written in a core reset still pending after the reset" \
+	  || status=1; \
+	$(MAKE) --no-print-directory eco3-src > /dev/null || status=1; \
+	exit $$status
 
 # ============================================================================
 # Synthesis of the patched copy
