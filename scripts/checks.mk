@@ -97,6 +97,31 @@ map-order-sim-mutant:
 	  echo "FAIL: the map order simulation failed no run with the busy term inverted"; exit 1; fi; \
 	echo "PASS: the map order simulation fails with the busy term inverted"
 
+# The third mutant of that run, the tracker's frame-start length load held
+# off, proved to change no output of ECO 3's RTL in functional mode at the
+# specified clock rates (tests/frame_length.sby). The mutated ingress is the
+# patched copy's with the mutant applied and the module renamed. Each proof
+# must pass, and an undecided one fails.
+FRAME_LENGTH_WORK := build/frame_length
+
+.PHONY: frame-length-proof
+
+frame-length-proof: eco3-src
+	rm -rf $(FRAME_LENGTH_WORK)
+	mkdir -p $(FRAME_LENGTH_WORK)
+	sed 's/^module rfa_ingress (/module rfa_ingress_mutant (/' $(ECO3_SRC)/rtl/rfa_ingress.sv \
+	  > $(FRAME_LENGTH_WORK)/rfa_ingress_mutant.sv
+	patch --no-backup-if-mismatch $(FRAME_LENGTH_WORK)/rfa_ingress_mutant.sv \
+	  < tests/cases/mutant_frame_length_load_stuck.patch
+	grep -q "^module rfa_ingress_mutant (" $(FRAME_LENGTH_WORK)/rfa_ingress_mutant.sv
+	sby -f -d $(FRAME_LENGTH_WORK)/registers tests/frame_length.sby registers > $(FRAME_LENGTH_WORK)/registers.log 2>&1 \
+	  || { tail -20 $(FRAME_LENGTH_WORK)/registers.log; exit 1; }
+	grep "DONE" $(FRAME_LENGTH_WORK)/registers.log
+	sby -f -d $(FRAME_LENGTH_WORK)/tracker tests/frame_length.sby tracker > $(FRAME_LENGTH_WORK)/tracker.log 2>&1 \
+	  || { tail -20 $(FRAME_LENGTH_WORK)/tracker.log; exit 1; }
+	grep "DONE" $(FRAME_LENGTH_WORK)/tracker.log
+	@echo "PASS: the frame-start length load changes no state of the tracker in functional mode"
+
 reset-sim:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_sim.sh
 
