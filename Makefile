@@ -61,7 +61,7 @@ CI_PLACED := $(FLOW_RESULTS)/3_place.odb
 ci:
 	mkdir -p build
 	$(MAKE) mutants > build/ci_mutants.log 2>&1 & function=$$!; \
-	$(MAKE) eco3-bench-release13 eco3-bench > build/ci_eco3_bench.log 2>&1 & eco=$$!; \
+	$(MAKE) eco3-bench-release13 eco3-bench eco3-bench-mutants frame-length-proof > build/ci_eco3_bench.log 2>&1 & eco=$$!; \
 	$(MAKE) $(CI_ECO3_CHECKS) > build/ci_eco3_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) ci-flow; flow_status=$$?; \
 	wait $$function; function_status=$$?; \
@@ -97,9 +97,10 @@ ci-floorplan:
 # run and timing report goes beside the next build step, the last beside
 # the project's scripts on ECO 3's final database, and then come the
 # metal-only trial on ECO 2's database and the hand-off SDC check, which
-# reads ECO 3's sign-off run. Every step runs even when an earlier one
-# fails, and the target fails if any did. It takes hours and is not part of
-# CI.
+# reads ECO 3's sign-off run. ECO 3's bench on its mutants and the
+# frame-length proof make ECO 3's copy again, so they wait for its sign-off
+# run. Every step runs even when an earlier one fails, and the target fails
+# if any did. It takes hours and is not part of CI.
 SIGNED_VARIANT := $(ECO_VARIANT)
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/rfa/$(SIGNED_VARIANT)
 FINAL_ODB      := $(SIGNED_RESULTS)/6_final.odb
@@ -168,8 +169,10 @@ signoff-ecos:
 	wait $$report || status=1; \
 	wait $$scripts || status=1; \
 	$(MAKE) eco3-handoff-check || status=1; \
+	$(MAKE) eco3-bench-mutants frame-length-proof > build/eco3_bench_checks.log 2>&1 || status=1; \
 	wait $$trial || status=1; \
-	cat build/eco3_report.log build/eco3_scripts.log build/eco3_signoff_run.log build/metal_trial.log; \
+	cat build/eco3_report.log build/eco3_scripts.log build/eco3_signoff_run.log build/eco3_bench_checks.log \
+	  build/metal_trial.log; \
 	$(MAKE) signoff-digests || status=1; \
 	exit $$status
 

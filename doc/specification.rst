@@ -1504,10 +1504,16 @@ register at zero, and the netlist runs of sign-off from random values.
        against the model, which applies a new length from the line's first frame start after the transfer
    * - registers
      - every register, its access and reset value, COUNTER_CLEAR, pending transfers, status reads with the line
-       down and with a domain in reset, and the cases of the RFA Interface, section 6
+       down and with a domain in reset, and the cases of the RFA Interface, section 6. With ECO 3 also a
+       PAD_WORDS change written while the core is held in reset until the line has landed the map, held,
+       after which CONFIG_STATUS must clear and the stream resume with the new map
    * - scan controller chain
      - loading bits A and B through chain 31, and one launch and one capture pulse from each controller whose
-       bit is set, none from the other
+       bit is set, none from the other. With ECO 3 the line's pulses are also counted through a
+       LINE_GATE_HOLD write on ``tck_scan``. With bit A clear it stays pending through a capture held open
+       200 ns, and with A set it must land in exactly the second capture, with the window open 30 ns and
+       600 ns. Test mode is entered and left there at a low phase of ``clk_cfg`` without the resets of the
+       RFA Integration Notes, section 6.5
 
 Besides the testbench, the project runs the checks in the following table with scripts of its own.
 
@@ -1540,6 +1546,14 @@ Besides the testbench, the project runs the checks in the following table with s
        phase). The snapshot word must not change from the fast acknowledge to the fall of the request, nor
        within 1.0 ns of a capturing ``clk_cfg`` edge, and a read answers the snapshot of its request or 0.
        Release 1.3's link must fail it (``make status-link-sim-release13``).
+   * - frame-start length load
+     - a proof in SymbiYosys (``make frame-length-proof``) that ECO 3's tracker without the frame-start
+       length load holds the same state and drives the same outputs as with it, in functional mode with at
+       least seven ``clk_line`` and seven ``clk_core`` rises per ``clk_cfg`` period. Every register starts at
+       zero and every other input, the resets included, is free. The register part (PDR, unbounded) shows
+       that a line configuration word that lands after another unheld one carries the same FRAME_ROWS. The
+       tracker part (k-induction, depth 4) compares the two trackers under that property. An undecided proof
+       fails the target
    * - frame-map order
      - a simulation of the block with a record of the frame length under which each buffer row was written,
        checked when the core reads the row, over map changes, resets of each domain at each stage of a
@@ -1558,9 +1572,11 @@ Besides the testbench, the project runs the checks in the following table with s
 
 Sign-off draws mutants of the RTL and requires the testbench to catch 26 of 30 over all modules and 14 of 20
 in control logic. The runs of release 1.1 and of ECO 1 in run 013, and of ECO 2 in run 014, each caught 28
-and 16, with the same survivors. ECO 3's runs (runs 015 and 016) caught 26 and 15, its mutants drawn from
-the patched copy. The survivors, and the reason that the bench does not see them, are given in the following
-table. The three rows of ECO 3's run have no new bench test; two of them fail the project's own checks.
+and 16, with the same survivors. ECO 3's mutants are drawn from the patched copy. Its bench caught 26 and 15
+of them in runs 015 and 016, and 27 and 16 in run 017, after two tests were added for the line controller's
+pulse start held at 1 and for the core's map transfer gated by the inverted busy of the line's transfer
+(``make eco3-bench-mutants`` requires the bench to fail on each). The survivors, and the reason that the
+bench does not see them, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1582,15 +1598,14 @@ table. The three rows of ECO 3's run have no new bench test; two of them fail th
      - ``gb_sof`` is 0 whenever ``gb_valid`` is 0, so the extra write clears the flag only at block position
        0, where the next valid block overwrites it before any client word uses it. The change is equivalent at
        the ports, but the tool's proof did not finish within its time.
-   * - pulse start of the line controller held at 1 (ECO 3's run)
-     - The line domain gets PLL pulses all through capture. The bench's scan run checks the captured
-       state at the ports, not the pulse count. ``make controller-sim-mutant`` fails on it, with the start held
-       at 1 in both controllers.
-   * - core transfer of a frame map gated by the inverted busy of the line's transfer (ECO 3's run)
-     - The core can land a new map while the line still holds the old one, and can wait for good once the line
-       is idle. The bench's map changes do not reach that order at the ports. ``make map-order-sim-mutant``
-       fails on it (38 of 15,989 runs in run 016: the line held, rows read with another map).
-   * - the origin term of the frame-length load in the tracker held at 0 (ECO 3's run)
+   * - ``segment_a`` held at 0 in the tracker's frame-length load, which leaves only the load at a restart
+       (ECO 3's run)
      - From ECO 3 on, a new frame length lands with ``config_valid`` low, so the tracker loses lock and takes
-       the length at its next load from ``ing_sof``. The origin term then only loads the value in force. This
-       follows from reading the RTL and was not proved, and no own check targets it.
+       the length at its next load from ``ing_sof``. The wrap and origin loads then only load the value in
+       force.
+       ``make frame-length-proof`` proves this in functional mode at the specified clock rates. Outside them
+       the proof's register part fails. With the line clock slow against ``clk_cfg``, as in test mode, a cfg
+       reset can meet a line request part way across. The line then lands the aborted word late, cfg takes
+       that acknowledge for its next word, which is held, and a later release word can change FRAME_ROWS
+       under a locked tracker. No bench test reaches this, since it needs test mode to be left without the
+       resets of the RFA Integration Notes, section 6.5.
