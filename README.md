@@ -55,19 +55,20 @@ run 016: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on i
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off), OpenROAD-
 flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog and KLayout. `build/` holds every generated file and may be a link to a cache
+Verilator, Icarus Verilog, SymbiYosys with Yices, and KLayout. `build/` holds every generated file and may be a link to a cache
 folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, ECO 3's bench on release 1.3's RTL (where it must fail) and on its patched copy, ECO 3's status-link, frame-map and controller checks with their failing inputs, the flow through detailed placement, the early sign-off check on the placed database, the floorplan check and the latency bound check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, ECO 3's bench on release 1.3's RTL (where it must fail), on its patched copy and on two mutants (where it must fail), the frame-length proof, ECO 3's status-link, frame-map and controller checks with their failing inputs, the flow through detailed placement, the early sign-off check on the placed database, the floorplan check and the latency bound check |
 | `make bench` | lock, design and the testbench on the RTL |
 | `make eco1-bench` | lock, design and the testbench on the copy of `rtl/` and `tb/` with ECO 1's patches from `eco/` |
 | `make eco1` | ECO 1 on the released final database (variant `base_eco`): the patched copy's changed cones copied in, dead gates removed, new cells placed without moving the others, changed nets routed, GDS, in variant `eco1` (after `make eco1-synth eco1-cones`) |
 | `make eco1-report` | the timing of every mode on ECO 1's final database |
 | `make eco2-bench`, `make eco2-bench-release12` | the testbench on the copy with ECO 1's and ECO 2's patches; ECO 2's testbench on release 1.2's RTL, which must fail the FRAME_ROWS checks |
 | `make eco2`, `make eco2-report` | ECO 2 on ECO 1's final database, by the same cone scripts, with the spare cells of `flow/spares.tcl` placed after the fix's cells, in variant `eco2` (after `make eco2-synth eco2-cones`); its timing in every mode |
-| `make eco3-bench`, `make eco3-bench-release13` | the testbench on the copy with the patches of ECO 1, 2 and 3; ECO 3's testbench on release 1.3's RTL, which must fail the reset, cfg-reset and frame-map checks |
+| `make eco3-bench`, `make eco3-bench-release13`, `make eco3-bench-mutants` | the testbench on the copy with the patches of ECO 1, 2 and 3; ECO 3's testbench on release 1.3's RTL, which must fail the reset, cfg-reset and frame-map checks; and on the copy with each of two mutants from `tests/cases/`, which it must fail |
+| `make frame-length-proof` | a SymbiYosys proof that ECO 3's tracker holds the same state without the wrap and origin terms of its frame-length load, in functional mode (a mutant that the bench lets through, RFA Specification, section 16) |
 | `make eco3`, `make eco3-report` | ECO 3 on ECO 2's final database by the same cone scripts, with new registers (built as scan flops on the chain of a neighbour), clock-gate enable targets and hold repair on the new cones alone, in variant `eco3` (after `make eco3-synth eco3-cones`); its timing in every mode |
 | `make status-link-sim`, `make map-order-sim`, `make controller-sim-eco3` | ECO 3's own checks: the status snapshot crossing under a fast reset, the frame-map order over resets and random mixes, and the controller sequence with the resets held high; each with its `-release13`, `-toggle` or `-resets-low` target, which must fail; `make controller-sim-mutant` and `make map-order-sim-mutant` run two mutants that the bench lets through, where the checks must fail |
 | `make spare-map`, `make spare-map-case` | the spare map and reach check of a database (`doc/spare_map.rst` with `SPARE_DOC`), and the same check on a copy with clusters removed, which must fail |
