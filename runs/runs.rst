@@ -171,3 +171,13 @@ reaches the stage that measures them. The main figures of the last whole sign-of
      - 0
      - 0 in routing
      - 8,993 um2 cells, 56.26% of the core; 859 cells added, 732 removed
+   * - 017
+     - `017 make signoff from a clean checkout <017_make_signoff.rst>`_
+     - ``make signoff`` as one command in a fresh clone, releases 1.1 to 1.4 with the same digests and every
+       sign-off run and script passing; ECO 3's sign-off again with two new bench tests (SIGNOFF PASS)
+     - +7.0 (sign-off, func and capture, SS)
+     - 0
+     - +8.0 (FF, every mode); +32.1 (SS)
+     - 0
+     - 0 in routing
+     - 8,993 um2 cells, 56.26% of the core; 859 cells added, 732 removed

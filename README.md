@@ -19,14 +19,18 @@ mended); the test sequence holds the reset ports high; and the capture mode time
 every `SE` pin. Its two new registers are scan flops on the cfg chain. Run 016 rebuilt releases 1.1 to 1.3
 with the same database digests and built ECO 3 on release 1.3's database: `signoff run
 signoff/rfa_eco3.toml` gave SIGNOFF PASS (29 passed), the release bars (`--release`) SIGNOFF PASS (30
-passed), and every project script passed on its database (`runs/016_eco3_signoff.rst`). The RTL and
-testbench stay as released (`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches in `eco/`.
+passed), and every project script passed on its database (`runs/016_eco3_signoff.rst`). Run 017 ran
+`make signoff` as one command from a fresh clone and got the same databases, bit for bit, with every
+sign-off run and script passing; ECO 3's sign-off then passed again (29 passed) with two bench tests added
+for mutants that run 016 left (`runs/017_make_signoff.rst`). The RTL and testbench stay as released
+(`runs/rtl_freeze.rst`), and the ECOs' changes to them are patches in `eco/`.
 
 ## Targets and results
 
 Each figure names the run or check that produced it; runs are recorded in `runs/`. The figures come from
 run 016: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on its final database (variant
-`eco3`), its bench on the patched copy, and the project's scripts on that database.
+`eco3`), its bench on the patched copy, and the project's scripts on that database. Run 017 gave the same
+figures on the same database and is named where its bench changed a figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,7 +49,7 @@ run 016: ECO 3's sign-off run, `signoff run signoff/rfa_eco3.toml --record` on i
 | Controller pulses, glitch-free switching | one launch and one capture pulse | exactly 2 or 0 pulses in 24 captures with the reset ports held high, on ECO 3's RTL and netlist | run 016, `make controller-sim-eco3` | met |
 | No unknown control output after each reset | none | none, RTL and ECO 3's netlist | run 016, `make reset-sim`, `make reset-sim-netlist` | met |
 | Coverage, lines and branches | 90% | passes (patched copy) | run 016, sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% overall, 75.0% in control (patched copy) | run 016, sign-off `mutants` | met |
+| Mutants | 26 of 30, 14 of 20 in control | 90.0% overall, 80.0% in control (patched copy); the frame-length load mutant of the tracker proved equivalent in functional mode | run 017, sign-off `mutants`, `make frame-length-proof` | met |
 | ECO 3 size | the goals of `signoff/rfa_eco3.toml`: at most 900 cells added, 782 removed, none resized or moved, 3500 nets rerouted | 859 added (776 of the cones, 83 hold buffers), 732 removed, none resized or moved, 2118 nets rerouted; ports, pins, outline and clock tree unchanged but for two new sinks | run 016, sign-off `frozen`, `goals` | met |
 | Spare cells | every register within 20 um of a complete cluster, about 1% of the cell area | 56 complete clusters, worst register 19.74 um | run 016, `make spare-map` | met |
 | Routing, DRC, LVS, clocks, gatesim, equivalence, crossings | SIGNOFF PASS | all pass | run 016 | met |
@@ -135,5 +139,5 @@ script passing.
 
 Open: outside the operating range (more than 10 pad words, or fewer than 2 OTUC columns) the latency
 exceeds 24 cycles, as the RFA Specification, section 12.3, states with its formula. Setup at SS closes with
-7.0 ps. Three mutants of ECO 3's sign-off run survive the bench and are listed with their reasons in the RFA
-Specification, section 16. CI (`make ci`) runs on every landing.
+7.0 ps. The mutants that survive the bench are listed with their reasons in the RFA Specification, section
+16. CI (`make ci`) runs on every landing.
