@@ -104,6 +104,19 @@ three random starts and from all ones. The mutant figures of ECO 3's runs are gi
      - 98.94%, 98.52%
      - 98.94%, 98.52%
 
+The release bars, ``signoff run signoff/rfa_eco3.toml -j 8 --release``, then gave in 18 minutes:
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 161 s
+   PASS  slack        63 of 63 items passed, 500 s
+   PASS  mutants      2 of 2 items passed, 851 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rfa_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make ci`` on a clean clone of commit ``d71e0e5``, with an empty ``HOME``, passed in 13 minutes with the
+two new targets in it.
+
 Every figure of the layout and timing is that of run 016, since the database is the same. The picture of
 run 016 (``img/016_eco3_units.png``) therefore stands for this run.
 
@@ -156,6 +169,6 @@ OpenSTA, are given in the following table (ps).
 Not run
 =======
 
-The release bars were not run on the clone. ``make signoff`` in the clone ran ECO 3's bench as at commit
+The release bars were not run on the clone, only in the working checkout. ``make signoff`` in the clone ran ECO 3's bench as at commit
 ``7cc164a``, without the two new tests, and did not run ``make eco3-bench-mutants`` or ``make
 frame-length-proof``, which came later. Both ran in the working checkout as listed above.

@@ -32,6 +32,12 @@ Every project script passed on ECO 3's final database (`Run 016 <016_eco3_signof
 list is empty. Releases 1.1 to 1.3 were rebuilt bit for bit in the same run; their sign-off runs were not
 repeated.
 
+Run 017 (`Run 017 <017_make_signoff.rst>`_) rebuilt every release with ``make signoff`` from a fresh clone,
+with the same digests and every sign-off run and script passing. Two tests were then added to ECO 3's bench
+for mutants that run 016 left, and ECO 3's sign-off gave ``SIGNOFF PASS rfa_eco3: 29 passed`` and the release
+bars ``SIGNOFF PASS rfa_eco3: 30 passed`` again on the same database, with 27 of 30 mutants caught (16 of 20
+in control).
+
 Targets
 =======
 
