@@ -122,6 +122,7 @@ Open
 
 Outside the operating range (more than 10 pad words, or fewer than 2 OTUC columns) the latency exceeds 24
 cycles, as the RFA Specification, section 12.3, states with its formula. Setup at SS closes with 7.0 ps on
-the ``egr_ready`` input. Three mutants of ECO 3's sign-off run survive the bench (RFA Specification, section
-16); two of them fail the project's own checks, and the third rests on a reading of the RTL. The metal-only
-trial was not run again on this build.
+the ``egr_ready`` input. Run 016 left three mutants of ECO 3's patched copy that the bench did not catch.
+Since run 017 the bench catches two of them, and the third is proved equivalent in functional mode only
+(RFA Specification, section 16). The metal-only trial was not run again in run 016; run 017's
+``make signoff`` ran it and it passed.
